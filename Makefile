@@ -43,7 +43,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn scan global-place place picture ci-flow check-floorplan check-floorplan-selftest
+.PHONY: synth floorplan pdn scan global-place place stitch cts global-route detail-route final gds picture ci-flow check-floorplan check-floorplan-selftest
 
 synth:
 	$(call stage,synth,$(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/synth_report.tcl $(CONSTRAINTS),$(SYNTH_DONT_USE), \
@@ -72,6 +72,33 @@ place: global-place
 	$(call stage,place,$(BUILD)/5_1_global_place.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS),, \
 		$(OPENROAD) flow/place.tcl)
 
+stitch: place
+	$(call stage,stitch,$(BUILD)/5_place.odb flow/scan_stitch.tcl flow/clock_trace.tcl $(FLOW_COMMON) $(CONSTRAINTS),, \
+		$(OPENROAD) flow/scan_stitch.tcl)
+
+cts: stitch
+	$(call stage,cts,$(BUILD)/5_2_stitch.odb flow/cts.tcl flow/clock_trace.tcl $(FLOW_COMMON) $(CONSTRAINTS),, \
+		$(OPENROAD) flow/cts.tcl)
+
+global-route: cts
+	$(call stage,global_route,$(BUILD)/6_1_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(CONSTRAINTS),, \
+		$(OPENROAD) flow/global_route.tcl)
+
+detail-route: global-route
+	$(call stage,detail_route,$(BUILD)/6_2_global_route.odb flow/detail_route.tcl $(FLOW_COMMON),, \
+		$(OPENROAD) flow/detail_route.tcl)
+
+final: detail-route
+	$(call stage,final,$(BUILD)/6_3_detail_route.odb flow/final.tcl $(FLOW_COMMON),, \
+		$(OPENROAD) flow/final.tcl)
+
+# The platform's own merge streams the cells' layouts into the routed DEF. Its
+# layer tables find the LEFs relative to the DEF, so the DEF goes into its results folder.
+gds: final
+	$(call stage,gds,$(BUILD)/6_final.def flow/config.mk,, \
+		mkdir -p $(ORFS_RESULTS) && cp $(BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def && \
+		$(ORFS_SYNTH) do-gds && cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/6_final.gds)
+
 picture:
 	PICTURE_STAGE=5_place PICTURE_BOXES=$(BUILD)/reports/placement_boxes.txt $(OPENROAD) flow/picture.tcl
 	klayout -zz -r flow/picture.py -rd boxes=$(BUILD)/reports/placement_boxes.txt -rd out=doc/layout.png
@@ -87,6 +114,20 @@ check-floorplan:
 
 check-floorplan-selftest: floorplan
 	sh tests/cases/check_floorplan_selftest.sh
+
+# Full sign-off from a clean checkout: the flow to GDS, the sign-off command in
+# both modes, and the project's own checks on the routed block
+.PHONY: signoff own-checks
+signoff: gds
+	-signoff run $(SIGNOFF_CONFIG) --out build/signoff/achillea_lin
+	$(MAKE) own-checks
+
+own-checks:
+	sh scripts/four_state_reset.sh
+	ODB=$(BUILD)/6_final.odb sh scripts/scan_shift.sh
+	ODB=$(BUILD)/6_final.odb SPEF_SS=build/signoff/achillea_lin/parasitics/slow.spef \
+		SPEF_FF=build/signoff/achillea_lin/parasitics/fast.spef sh scripts/clock_report.sh
+	ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/design_stats.tcl
 
 # Continuous integration: the function checks, the flow through placement,
 # the early sign-off on the placed database and the floorplan targets

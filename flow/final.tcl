@@ -1,0 +1,23 @@
+# Fill, supplies and the hand-off views of the routed block
+
+source flow/common.tcl
+read_db $build/6_3_detail_route.odb
+read_slow_corner
+set reports $build/reports
+
+set fill_cells {}
+foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_L
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+sta::redirect_file_begin $reports/final_area.txt
+report_design_area
+sta::redirect_file_end
+
+write_stage 6_final
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_pg.v
