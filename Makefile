@@ -105,29 +105,40 @@ picture:
 
 # CI: through legal placement; the constraint, macro and supply checks read the
 # globally placed database, the keep-out checks the legalized one
-ci-flow: place
+ci-flow: stitch
 	$(OPENROAD) flow/ci_check.tcl > $(BUILD)/logs/ci_check.log 2>&1 || { tail -40 $(BUILD)/logs/ci_check.log; exit 1; }
 	@tail -1 $(BUILD)/reports/ci_check.txt
 
 check-floorplan:
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-check-floorplan-selftest: floorplan
+check-floorplan-selftest: stitch
 	sh tests/cases/check_floorplan_selftest.sh
 
 # Full sign-off from a clean checkout: the flow to GDS, the sign-off command in
 # both modes, and the project's own checks on the routed block
 .PHONY: signoff own-checks
+SIGNOFF_OUT = build/signoff/achillea_lin
+
 signoff: gds
-	-signoff run $(SIGNOFF_CONFIG) --out build/signoff/achillea_lin
+	-signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
 
 own-checks:
 	sh scripts/four_state_reset.sh
 	ODB=$(BUILD)/6_final.odb sh scripts/scan_shift.sh
-	ODB=$(BUILD)/6_final.odb SPEF_SS=build/signoff/achillea_lin/parasitics/slow.spef \
-		SPEF_FF=build/signoff/achillea_lin/parasitics/fast.spef sh scripts/clock_report.sh
+	ODB=$(BUILD)/6_final.odb SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss.spef \
+		SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff.spef sh scripts/clock_report.sh
 	ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/design_stats.tcl
+
+# Each of the project's own checks must fail on its bad input
+.PHONY: selftests
+selftests: stitch cts
+	sh scripts/four_state_reset.sh --selftest
+	ODB=$(BUILD)/5_2_stitch.odb sh scripts/scan_shift.sh --selftest
+	ODB=$(BUILD)/6_1_cts.odb sh scripts/clock_report.sh --selftest
+	ODB=$(BUILD)/5_2_stitch.odb sh tests/cases/design_stats_selftest.sh
+	sh tests/cases/check_floorplan_selftest.sh
 
 # Continuous integration: the function checks, the flow through placement,
 # the early sign-off on the placed database and the floorplan targets
@@ -138,9 +149,11 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci: model-check check-reset
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function
 	$(MAKE) ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.odb --out build/signoff/ci_early
-	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_2_stitch.odb --out build/signoff/ci_early
+	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/5_2_stitch.odb
 	$(MAKE) check-floorplan-selftest
+	ODB=$(BUILD)/5_2_stitch.odb sh scripts/scan_shift.sh --selftest
+	ODB=$(BUILD)/5_2_stitch.odb sh tests/cases/design_stats_selftest.sh
 
 model-check:
 	python3 model/achillea_lin_model.py

@@ -660,6 +660,22 @@ capture slots of each lane) must stay within 30 ps of their mean arrival.
 
 Every flop is replaced by its scan twin after synthesis, and twelve chains
 are stitched by location, eight in ``core_clk`` and one in each lane domain,
-so no chain crosses a domain and none needs a lockup latch. No chain ends on
-a synchronizer's first stage. The clock gates take ``scan_en`` on their test
-enable. SLVT cells stay at or below 32% of all cells.
+so no chain crosses a domain and none needs a lockup latch. The ``core_clk``
+flops are cut by height into eight bands of equal count. Each band's chain
+runs east along the lower half of the band and back west along the upper
+half, so both of its ends lie near the west edge at ``scan_in[k]`` and
+``scan_out[k]``. A synchronizer's first stage is always followed in its chain
+by its own second stage, so no chain ends on a first stage and a first stage
+drives no other register. The scan flops have only an inverted output, so
+every hop inverts, and a chain of length L returns its input inverted when L
+is odd. The clock gates take ``scan_en`` on their test enable.
+
+The layout flow builds the ``core_clk`` tree with BUFx16f and BUFx12f
+stages in SLVT, then hangs the 32 register-file clock gates on the tree. Each
+gate is upsized to ICGx4, because an ICGx1 driving the macro's 25 fF clock
+pin up its 6 um channel gave 700 ps of slew, and is placed at the channel
+mouth in front of its pin. Its clock input goes on the net that feeds the
+nearest leaf buffer's parent, so the gate takes the place of two buffer
+stages and the register file is clocked within the registers' spread.
+
+SLVT cells stay at or below 32% of all cells.

@@ -33,7 +33,9 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_flow_dont_use
-detailed_placement
+# Repair buffers on the long register-file nets can land over a macro row, which
+# is 28 um high, so legalization may move a cell further than its default reach
+detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
 
 # Antennas

@@ -154,20 +154,124 @@ foreach bterm [$block getBTerms] {
 }
 
 # Scan chains
-set scan_flops 0
+# Each hop is traced back through buffers from a scan input to the flop or port
+# that drives it; a chain is then followed from its scan_in port to its scan_out port.
+source flow/clock_trace.tcl
+
+proc scan_source {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach it [$net getITerms] {
+            if {[$it isOutputSignal]} {
+                set driver $it
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master]} {
+            return [$inst getName]
+        }
+        if {![regexp {^(BUF|HB)} $master]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+set scan_flops {}
+set previous [dict create]
+set next [dict create]
 set tied 0
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
-    incr scan_flops
+    set name [$inst getName]
+    lappend scan_flops $name
     set net [[$inst findITerm SI] getNet]
-    if {$net eq "NULL" || [string match scan_tie_* [$net getName]]} { incr tied }
+    if {$net eq "NULL" || [string match scan_tie_* [$net getName]]} {
+        incr tied
+        continue
+    }
+    set source [scan_source $net]
+    dict set previous $name $source
+    dict lappend next $source $name
 }
-if {$scan_flops == 0} {
+
+# The port each chain's last flop reaches
+set out_port [dict create]
+for {set chain 0} {$chain < 12} {incr chain} {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set source [scan_source [$bterm getNet]]
+    dict set out_port $source "scan_out\[$chain\]"
+}
+
+if {[llength $scan_flops] == 0} {
     result OPEN scan_chains "not stitched yet (no scan flops in this stage)"
 } elseif {$tied} {
-    result OPEN scan_chains "not stitched yet ($tied of $scan_flops scan inputs tied low)"
+    result OPEN scan_chains "not stitched yet ($tied of [llength $scan_flops] scan inputs tied low)"
 } else {
-    result INFO scan_chains "$scan_flops scan flops on chains; chain order is not judged here"
+    set on_chain 0
+    for {set chain 0} {$chain < 12} {incr chain} {
+        set port "scan_in\[$chain\]"
+        set expected_clock [expr {$chain < 8 ? "core_clk" : "lane[expr {$chain - 8}]_clk"}]
+        set heads [expr {[dict exists $next $port] ? [dict get $next $port] : {}}]
+        if {[llength $heads] != 1} {
+            result FAIL scan_chain/$chain "$port drives [llength $heads] scan inputs"
+            continue
+        }
+        set flop [lindex $heads 0]
+        set length 0
+        set problems {}
+        while {1} {
+            incr length
+            set inst [$block findInst $flop]
+            set clock [clock_root [$inst findITerm CLK]]
+            if {$clock ne $expected_clock} {
+                lappend problems "$flop on $clock"
+            }
+            set successors [expr {[dict exists $next $flop] ? [dict get $next $flop] : {}}]
+            if {[string match *stage1_q* $flop]} {
+                set partner [string map {stage1_q stage2_q} $flop]
+                if {$successors ne [list $partner]} {
+                    lappend problems "first stage $flop is followed by {$successors}"
+                }
+            }
+            if {[llength $successors] == 0} {
+                break
+            }
+            if {[llength $successors] > 1 || $length > [llength $scan_flops]} {
+                lappend problems "$flop feeds [llength $successors] scan inputs"
+                break
+            }
+            set flop [lindex $successors 0]
+        }
+        set end [expr {[dict exists $out_port $flop] ? [dict get $out_port $flop] : "no port"}]
+        if {$end ne "scan_out\[$chain\]"} {
+            lappend problems "ends at $flop, which reaches $end"
+        }
+        incr on_chain $length
+        if {[llength $problems]} {
+            result FAIL scan_chain/$chain [join [lrange $problems 0 4] "; "]
+        } else {
+            result PASS scan_chain/$chain "$length flops on $expected_clock"
+        }
+    }
+    if {$on_chain != [llength $scan_flops]} {
+        result FAIL scan_chains "$on_chain of [llength $scan_flops] scan flops are on the twelve chains"
+    } else {
+        result PASS scan_chains "every one of [llength $scan_flops] scan flops on a chain"
+    }
 }
 
 # Routing layers: signals up to M7, nothing but supplies on M8 and M9
