@@ -79,7 +79,8 @@
       "+test=solver +seed=8",
       "+test=sweeps +seed=11",
       "+test=freeze +seed=9",
-      "+test=packet +seed=10"
+      "+test=packet +seed=10",
+      "+test=cubic_carry +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,6 +8,7 @@ class achillea_lin_bench;
   localparam int SWEEP_CYCLES = 3161;
   localparam int RING = 512;
   localparam int ERROR_LIMIT = 25;
+  localparam int RESET_STAGES = 2;
   localparam longint FAR = 64'sd1 <<< 60;
 
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
@@ -146,6 +147,7 @@ class achillea_lin_bench;
   int quiet_failures;
   int base_latency;
   bit framed_expected;
+  longint first_reset_edge;
   longint zero_word_first;
   longint zero_word_last;
   longint window_first;
@@ -680,6 +682,9 @@ class achillea_lin_bench;
     longint reference_frame;
     bit have_reference;
 
+    if (n < first_reset_edge)
+      return;
+
     for (int k = 0; k < 4; k++)
       apply_deadlines(k, n);
 
@@ -1034,6 +1039,9 @@ class achillea_lin_bench;
   function void packet_check(longint n, bit ready, bit out_valid, logic [31:0] out_data);
     bit expected_ready;
     bit in_reset;
+    if (n < first_reset_edge)
+      return;
+
     in_reset = n >= reset_low_first && n <= reset_low_last;
     if (!(n >= ready_skip_first && n <= ready_skip_last)) begin
       expected_ready = in_reset ? 1'b0 : !response_busy;
@@ -1144,31 +1152,36 @@ class achillea_lin_bench;
     endcase
   endfunction
 
+  // rst_n changes between edges n and n + 1 and leaves the synchronizer at
+  // edge n + RESET_STAGES. The stream outputs are gated by the synchronized
+  // reset from then on, and the registers take it one edge later.
   task release_reset();
     next_cycle();
     reset_level = 1'b1;
-    reset_end_edge = core_edges + 2;
-    reset_low_last = core_edges + 1;
-    zero_word_last = core_edges + 2;
+    reset_end_edge = core_edges + RESET_STAGES;
+    reset_low_last = core_edges + RESET_STAGES - 1;
+    zero_word_last = core_edges + RESET_STAGES;
   endtask
 
-  // The rst_n input falls between edges n and n + 1, so the synchronous
-  // reset acts at edge n + 3.
+  function void reset_falls(longint n);
+    ready_skip_first = n;
+    ready_skip_last = n + RESET_STAGES;
+    reset_low_first = n + RESET_STAGES + 1;
+    reset_low_last = FAR;
+    zero_word_first = n + RESET_STAGES + 1;
+    zero_word_last = FAR;
+    response_flush_edge = n + RESET_STAGES + 1;
+  endfunction
+
   task assert_reset();
     longint n;
     next_cycle();
     reset_level = 1'b0;
     n = core_edges;
-    ready_skip_first = n;
-    ready_skip_last = n + 2;
-    reset_low_first = n + 3;
-    reset_low_last = FAR;
-    zero_word_first = n + 3;
-    zero_word_last = FAR;
-    response_flush_edge = n + 3;
+    reset_falls(n);
     for (int k = 0; k < 4; k++)
       drop_allowed[k] = 1'b1;
-    wait_edge(n + 3);
+    wait_edge(n + RESET_STAGES + 1);
     framed_expected = 1'b0;
     reset_versions();
     control_model = 5'h0f;
@@ -2488,6 +2501,86 @@ class achillea_lin_bench;
     cycles(50);
   endtask
 
+  // Cubic run
+
+  // Draws K3 and a residue whose cubic product has its dropped bits from bit
+  // slip up all zero while a word into the final adder has bit slip set
+  // (borrow), or all one while a word has it clear (carry). A fault on that
+  // bit then moves the cubic term by one, through a carry chain that random
+  // codes almost never make.
+  function void carry_pair(int slip, bit borrow, output logic [15:0] k3, output int rr);
+    int kept, half, start;
+    longint k, low_bits;
+    logic [63:0] low, high;
+    bit found;
+    kept = 3 * achillea_lin_reference::residue_width - 1;
+    half = 1 << (achillea_lin_reference::residue_width - 1);
+    found = 1'b0;
+    while (!found) begin
+      k = longint'(random_range(-32768, 32767));
+      start = random_range(0, 2 * half - 1);
+      for (int i = 0; i < 2 * half && !found; i++) begin
+        rr = (start + i) % (2 * half) - half;
+        low_bits = (k * rr * rr * rr) & ((64'sd1 <<< kept) - 1);
+        if (borrow ? low_bits < (64'sd1 <<< slip) : low_bits >= (64'sd1 <<< kept) - (64'sd1 <<< slip)) begin
+          achillea_lin_reference::cube_words(k * rr, longint'(rr) * rr, low, high);
+          found = borrow ? (low[slip] || high[slip]) : !(low[slip] && high[slip]);
+        end
+      end
+    end
+    k3 = 16'(k);
+  endfunction
+
+  // A code of residue rr whose sum ahead of the rounding is odd, where a cubic
+  // term one lower changes y, or even, where one higher does
+  function logic [17:0] parity_code(int k, int rr, bit odd);
+    logic [17:0] code;
+    logic [3:0] c1;
+    int shift, first;
+    longint rc;
+    shift = 14 - achillea_lin_reference::residue_width;
+    c1 = 4'(random_range(4, 11));
+    first = random_range(0, (1 << shift) - 1);
+    for (int j = 0; j < (1 << shift); j++) begin
+      rc = longint'(rr) * (1 << shift) + (first + j) % (1 << shift);
+      code = {c1, 14'(rc) ^ 14'h2000};
+      if ((achillea_lin_reference::unrounded(code, latest_coefficients(k), latest_coefficients(k)) & 1) == longint'(odd))
+        return code;
+    end
+    fail($sformatf("lane %0d has no code of residue %0d whose sum has parity %0d", k, rr, odd));
+    return code;
+  endfunction
+
+  task test_cubic_carry();
+    logic [15:0] k3 [4];
+    int rr [4];
+    logic [3:0][17:0] codes;
+    longint first;
+    start_block(frame_delays_for_phases(4'b0000), 4'b1111);
+    host_write(ADDRESS_CONTROL, 32'h0000_0000);
+
+    for (int slip = 14; slip < 22; slip++)
+      for (int borrow = 1; borrow >= 0; borrow--) begin
+        if (borrow)
+          note($sformatf("cubic products with a borrow at bit %0d", slip));
+        else
+          note($sformatf("cubic products with a carry at bit %0d", slip));
+        for (int k = 0; k < 4; k++) begin
+          carry_pair(slip, borrow, k3[k], rr[k]);
+          void'(post_write(k3_address(k), {{16{k3[k][15]}}, k3[k]}, 0));
+        end
+        wait_idle();
+        first = core_edges + 40;
+        for (int k = 0; k < 4; k++) begin
+          for (int i = 0; i < 4; i++)
+            codes[i] = parity_code(k, rr[k], borrow);
+          add_window(k, first, first + 15, codes);
+        end
+        wait_edge(first + 20);
+      end
+    check_status(4'hf, 4'hf);
+  endtask
+
   // Run set-up
 
   function new(string name, int run_seed, real period);
@@ -2513,8 +2606,6 @@ class achillea_lin_bench;
     next_version_id = 0;
     base_latency = -1;
     framed_expected = 1'b0;
-    zero_word_first = 3;
-    zero_word_last = FAR;
     window_first = FAR;
     window_last = FAR;
     window_cycles = 0;
@@ -2529,11 +2620,6 @@ class achillea_lin_bench;
     in_bubble_percent = 0;
     hold_pending = 1'b0;
     held_word = 0;
-    ready_skip_first = 0;
-    ready_skip_last = 3;
-    reset_low_first = 4;
-    reset_low_last = FAR;
-    response_flush_edge = -1;
     control_model = 5'h0f;
     frame_pending = 4'h0;
     solver_model = 32'h0000_7550;
@@ -2599,7 +2685,12 @@ class achillea_lin_bench;
     end
     reset_versions();
 
+    // The control flops keep their start-up values, which may be anything,
+    // until the reset that rst_n holds from time zero has acted, so no output
+    // is judged before that edge.
     reset_level = 1'b0;
+    reset_falls(0);
+    first_reset_edge = RESET_STAGES + 1;
     sysref_level = 1'b0;
     freeze_level = 1'b0;
     in_valid_drive = 1'b0;
@@ -2634,6 +2725,7 @@ class achillea_lin_bench;
       "sweeps": test_sweeps();
       "freeze": test_freeze();
       "packet": test_packet();
+      "cubic_carry": test_cubic_carry();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -32,19 +32,25 @@ class achillea_lin_reference;
     return residue(code) >>> (14 - residue_width);
   endfunction
 
-  // Weights come from w_set and gain and cubic from gk_set, which differ only
-  // for the sample caught in P1 when its lane's coefficients change.
-  static function automatic void sample(input logic [17:0] code, input coefficients_t w_set,
-                                        input coefficients_t gk_set, output logic [15:0] y,
-                                        output bit overrange);
-    longint rc, rr, g, p, q, cubic, s, rounded;
+  // Sum ahead of the rounding
+  static function automatic longint unrounded(logic [17:0] code, coefficients_t w_set, coefficients_t gk_set);
+    longint rc, rr, g, p, q, cubic;
     rc = residue(code);
     rr = rc >>> (14 - residue_width);
     g = (longint'(gk_set.g2) * rc) >>> 14;
     p = longint'($signed(gk_set.k3)) * rr;
     q = rr * rr;
     cubic = (p * q) >>> (3 * residue_width - 1);
-    s = longint'($signed(w_set.w1[code[17:14]])) + g + cubic;
+    return longint'($signed(w_set.w1[code[17:14]])) + g + cubic;
+  endfunction
+
+  // Weights come from w_set and gain and cubic from gk_set, which differ only
+  // for the sample caught in P1 when its lane's coefficients change.
+  static function automatic void sample(input logic [17:0] code, input coefficients_t w_set,
+                                        input coefficients_t gk_set, output logic [15:0] y,
+                                        output bit overrange);
+    longint s, rounded;
+    s = unrounded(code, w_set, gk_set);
     rounded = (s + 1) >>> 1;
     overrange = 1'b0;
     if (rounded > 32767) begin
@@ -55,6 +61,36 @@ class achillea_lin_reference;
       overrange = 1'b1;
     end
     y = 16'(rounded);
+  endfunction
+
+  // The two words that the carry-save tree of the cubic product (p by q, in
+  // 3R + 15 bits) leaves for its final adder, reduced three rows to two in
+  // the order of split_multiplier
+  static function automatic void cube_words(input longint p, input longint q, output logic [63:0] low,
+                                            output logic [63:0] high);
+    logic [63:0] mask, x, y, z;
+    logic [63:0] rows [$];
+    logic [63:0] reduced [$];
+    int spare;
+    mask = (64'd1 << (3 * residue_width + 15)) - 64'd1;
+    for (int j = 0; j < 2 * residue_width - 1; j++)
+      rows.push_back(q[j] ? (64'(p) << j) & mask : 64'd0);
+    while (rows.size() > 2) begin
+      reduced.delete();
+      spare = rows.size() % 3;
+      for (int i = 0; i + 2 < rows.size(); i += 3) begin
+        x = rows[i];
+        y = rows[i + 1];
+        z = rows[i + 2];
+        reduced.push_back(x ^ y ^ z);
+        reduced.push_back((((x & y) | (x & z) | (y & z)) << 1) & mask);
+      end
+      for (int i = rows.size() - spare; i < rows.size(); i++)
+        reduced.push_back(rows[i]);
+      rows = reduced;
+    end
+    low = rows[0];
+    high = rows[1];
   endfunction
 
   static function automatic int bin_of(logic [17:0] code);
