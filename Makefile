@@ -43,7 +43,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn scan global-place place stitch cts global-route detail-route final gds picture ci-flow check-floorplan check-floorplan-selftest
+.PHONY: synth floorplan pdn scan global-place place stitch cts global-route detail-route eco final gds views picture ci-flow check-floorplan check-floorplan-selftest
 
 synth:
 	$(call stage,synth,$(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/synth_report.tcl $(CONSTRAINTS),$(SYNTH_DONT_USE), \
@@ -88,16 +88,27 @@ detail-route: global-route
 	$(call stage,detail_route,$(BUILD)/6_2_global_route.odb flow/detail_route.tcl $(FLOW_COMMON),, \
 		$(OPENROAD) flow/detail_route.tcl)
 
-final: detail-route
-	$(call stage,final,$(BUILD)/6_3_detail_route.odb flow/final.tcl $(FLOW_COMMON),, \
+# The last timing misses are repaired on the routed database
+eco: detail-route
+	$(call stage,eco,$(BUILD)/6_3_detail_route.odb flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS),, \
+		$(OPENROAD) flow/eco.tcl)
+
+final: eco
+	$(call stage,final,$(BUILD)/6_4_eco.odb flow/final.tcl $(FLOW_COMMON),, \
 		$(OPENROAD) flow/final.tcl)
 
 # The platform's own merge streams the cells' layouts into the routed DEF. Its
 # layer tables find the LEFs relative to the DEF, so the DEF goes into its results folder.
 gds: final
 	$(call stage,gds,$(BUILD)/6_final.def flow/config.mk,, \
-		mkdir -p $(ORFS_RESULTS) && cp $(BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def && \
+		mkdir -p $(ORFS_RESULTS) $(BUILD)/orfs/logs/asap7/achillea_lin/base && cp $(BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def && \
 		$(ORFS_SYNTH) do-gds && cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/6_final.gds)
+
+# Hand-off views: LEF abstract, Liberty and SPEF at SS and FF, netlist and SDC
+.PHONY: views
+views: final
+	$(call stage,views,$(BUILD)/6_final.odb flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS) constraints/func.sdc,, \
+		VIEW_CORNER=SS $(OPENROAD) flow/views.tcl && VIEW_CORNER=FF $(OPENROAD) flow/views.tcl)
 
 picture:
 	PICTURE_STAGE=5_place PICTURE_BOXES=$(BUILD)/reports/placement_boxes.txt $(OPENROAD) flow/picture.tcl
@@ -120,7 +131,7 @@ check-floorplan-selftest: stitch
 .PHONY: signoff own-checks
 SIGNOFF_OUT = build/signoff/achillea_lin
 
-signoff: gds
+signoff: gds views
 	-signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
 

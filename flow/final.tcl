@@ -1,7 +1,7 @@
-# Fill, supplies and the hand-off views of the routed block
+# Fill, supplies and the final database of the routed block
 
 source flow/common.tcl
-read_db $build/6_3_detail_route.odb
+read_db $build/6_4_eco.odb
 read_slow_corner
 set reports $build/reports
 
