@@ -90,8 +90,10 @@ detail-route: global-route
 
 # The last timing misses are repaired on the routed database
 eco: detail-route
-	$(call stage,eco,$(BUILD)/6_3_detail_route.odb flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS),, \
-		$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(BUILD)/6_3_detail_route.odb flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) $(CONSTRAINTS),, \
+		EXTRACT_STAGE=6_3_detail_route $(OPENROAD) flow/extract.tcl && \
+		$(OPENROAD) flow/eco.tcl && \
+		EXTRACT_STAGE=6_4_eco $(OPENROAD) flow/extract.tcl)
 
 final: eco
 	$(call stage,final,$(BUILD)/6_4_eco.odb flow/final.tcl $(FLOW_COMMON),, \

@@ -12,27 +12,17 @@ set_flow_dont_use
 set reports $build/reports
 set block [ord::get_db_block]
 
-proc extracted {name} {
-    global build platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build/$name.spef
-    foreach corner {ss ff} {
-        read_spef -corner $corner $build/$name.spef
-    }
+# Parasitics from the routed database, extracted in a session of their own
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/6_3_detail_route.spef
 }
-
-proc slack_report {file} {
-    sta::redirect_file_begin $file
-    report_tns -digits 1
-    report_wns -digits 1
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-    sta::redirect_file_end
-    puts [exec cat $file]
-}
-
-extracted 6_4_eco_before
-slack_report $reports/eco_slack_before.txt
+sta::redirect_file_begin $reports/eco_slack_before.txt
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+sta::redirect_file_end
+puts [exec cat $reports/eco_slack_before.txt]
 
 # Placement of every instance before the repair
 set before [dict create]
@@ -41,6 +31,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
@@ -73,16 +64,14 @@ dict for {name net} $touched {
 puts "ECO: $changed cells changed, [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-detailed_route -output_drc $reports/eco_violations.rpt -droute_end_iter 64 -verbose 1
+# With nothing changed the routing stands as it is
+if {$changed > 0} {
+    detailed_route -output_drc $reports/eco_violations.rpt -droute_end_iter 64 -verbose 1
+}
 global_connect
 if {![design_is_routed]} {
     puts "Error: unrouted nets remain"
     exit 1
 }
-
-extracted 6_4_eco_after
-slack_report $reports/eco_slack_after.txt
-report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/eco_setup_ss.txt
-report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/eco_hold_ff.txt
 
 write_stage 6_4_eco

@@ -5,9 +5,12 @@ read_db $build/6_4_eco.odb
 read_slow_corner
 set reports $build/reports
 
+# Each threshold flavour has its own implant, so each gets fillers of its own flavour
 set fill_cells {}
-foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_L
+foreach flavour {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
 }
 filler_placement $fill_cells
 check_placement -verbose

@@ -60,6 +60,12 @@ name = ["scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 
+# Request word bits with no field
+[[allow]]
+what = "unread_input"
+names = ["pkt_in_data[21]", "pkt_in_data[22]", "pkt_in_data[23]", "pkt_in_data[24]", "pkt_in_data[25]", "pkt_in_data[26]", "pkt_in_data[27]"]
+reason = "a request header uses bits 31:28 and 15:0, and no register field of a data word lies above bit 20, so bits 27:21 are never read"
+
 # Scan is swapped in and stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
