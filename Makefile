@@ -43,7 +43,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn scan global-place place stitch cts global-route detail-route eco final gds views picture ci-flow check-floorplan check-floorplan-selftest
+.PHONY: synth floorplan pdn scan global-place place stitch cts global-route detail-route eco final gds views picture placement-map ci-flow check-floorplan check-floorplan-selftest
 
 synth:
 	$(call stage,synth,$(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/synth_report.tcl $(CONSTRAINTS),$(SYNTH_DONT_USE), \
@@ -112,9 +112,13 @@ views: final
 	$(call stage,views,$(BUILD)/6_final.odb flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS) constraints/func.sdc,, \
 		VIEW_CORNER=SS $(OPENROAD) flow/views.tcl && VIEW_CORNER=FF $(OPENROAD) flow/views.tcl)
 
-picture:
+# Layout pictures: the placement map by unit, and the routed layout from the GDS
+placement-map:
 	PICTURE_STAGE=5_place PICTURE_BOXES=$(BUILD)/reports/placement_boxes.txt $(OPENROAD) flow/picture.tcl
-	klayout -zz -r flow/picture.py -rd boxes=$(BUILD)/reports/placement_boxes.txt -rd out=doc/layout.png
+	klayout -zz -r flow/picture.py -rd boxes=$(BUILD)/reports/placement_boxes.txt -rd out=doc/placement_map.png
+
+picture: gds
+	klayout -zz -r flow/gds_picture.py -rd gds=$(BUILD)/6_final.gds -rd out=doc/layout.png
 
 # CI: through legal placement; the constraint, macro and supply checks read the
 # globally placed database, the keep-out checks the legalized one

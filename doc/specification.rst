@@ -638,8 +638,12 @@ west   87    both packet streams, ``sysref``, ``rst_n``, ``scan_en``, scan
 =====  ====  ==============================================================
 
 Signals use M1 to M7 and the grid M1, M2 and M5 to M9. M1 and M2 carry the
-rails on the row pitch, M5 and M6 a mesh at a 5.4 um pitch, and M7 to M9
-straps at a 21.6 um pitch whose M9 shapes are the block's supply pins. The
+rails on the row pitch, M5, M6 and M7 a mesh at a 5.4 um pitch, and M8 and
+M9 straps at a 21.6 um pitch whose M9 shapes are the block's supply pins. M7
+is on the fine pitch because the register files draw most of the block's
+current. With M7 every 21.6 um, the macros at the east edge were fed along
+13 um of M6 and the static drop reached 5.1%. Signals hardly use M7, so the
+straps cost no routing. The
 core's M5 straps cross the macros' M4 supply pins, which connect through a
 macro grid. The M6 to M7 and M8 to M9 vias use an explicit cut pitch, because
 the stock via arrays break the deck's cut spacing there. The static drop is

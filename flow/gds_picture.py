@@ -26,4 +26,4 @@ for number, name, colour in metals:
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.zoom_fit()
-view.save_image(out, 1600, 820)
+view.save_image(out, 1000, 512)

@@ -44,7 +44,7 @@ repair after it are the place for that.
 Placement
 ---------
 
-The placement map (``doc/layout.png``) shows the lane receivers along the
+The placement map (``doc/placement_map.png``) shows the lane receivers along the
 south edge, the correction pipelines above them and the output registers at
 the north edge, as planned. Two units sit elsewhere than the plan drew them,
 both where their widest connections pull them:
