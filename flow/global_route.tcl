@@ -30,8 +30,9 @@ sta::redirect_file_end
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
+# Extraction after routing read port-input hold paths 15 ps worse than this estimate
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 set_flow_dont_use
 # Repair buffers on the long register-file nets can land over a macro row, which
 # is 28 um high, so legalization may move a cell further than its default reach

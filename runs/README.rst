@@ -2,8 +2,10 @@ Runs
 ====
 
 One row for each run of the flow. WNS and TNS are setup at SS with 5% OCV
-and 30 ps uncertainty, hold at FF; ideal clocks before the tree. Records of
-the runs that decided something are beside this file.
+and 30 ps uncertainty, hold at FF; ideal clocks before the tree, and the
+sign-off's own extraction once routed. Records of the runs that decided
+something are beside this file. Cell area counts the macros, as
+``report_design_area`` does, and leaves out fill.
 
 .. list-table::
    :header-rows: 1
@@ -48,3 +50,13 @@ the runs that decided something are beside this file.
      - -
      - 12,527
      - place_2.rst
+   * - route-1
+     - da9cd2d
+     - GDS, full sign-off
+     - +6.1
+     - 0
+     - -5.4
+     - 0
+     - 0
+     - 12,928
+     - route_1.rst
