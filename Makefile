@@ -144,8 +144,8 @@ signoff: gds views
 own-checks:
 	sh scripts/four_state_reset.sh
 	ODB=$(BUILD)/6_final.odb sh scripts/scan_shift.sh
-	ODB=$(BUILD)/6_final.odb SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss.spef \
-		SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff.spef sh scripts/clock_report.sh
+	ODB=$(BUILD)/6_final.odb SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef \
+		SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef sh scripts/clock_report.sh
 	ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/design_stats.tcl
 
 # Each of the project's own checks must fail on its bad input

@@ -30,7 +30,8 @@ First review
        one is one step away and flags drift. The band stays an open item
        with its measured width.
      - every run prints ``latency_cycles`` over random phases;
-       ``test=sysref``; Gray-bus report (open until routing)
+       ``test=sysref``; Gray-bus report of ``scripts/clock_report.sh``
+       (route-2); the band stays open
    * - R2
      - A stopped lane clock freezes the lane's pointer and reset, so the core
        repeats old codes; a short clock-valid dropout misaligns the lane.
@@ -81,13 +82,15 @@ First review
      - high
      - Each macro port clock is gated by its own clock gate, enabled only in
        the cycles that use it.
-     - signoff power and ir (open until the first full run)
+     - signoff power and ir: the register files take 55.8 of 84.3 mW
+       (estimate); IR 5.1% in route-1, 2.3% in route-2 with the M7 mesh
    * - R9
      - A stock ``core_clk`` tree estimates at 390 to 410 ps insertion at SS.
      - medium
      - Planned tree with few large stages, clock gates at the second level,
        clock wires on M5 and above.
-     - skew and insertion script after the tree (open)
+     - ``scripts/clock_report.sh`` after the tree and on the routed block;
+       the register-file gates are hung on the register tree (route-1)
    * - R10
      - A 6 um channel between facing macros gets no tap, and a field's shared
        write-data chain cannot sit in one channel.
@@ -119,12 +122,14 @@ First review
        registers.
      - low
      - The flow SDC leaves ``scan_en`` free; the sign-off modes hold it.
-     - signoff timing in mode ``shift`` (open until the first full run)
+     - signoff timing in mode ``shift``: hold met at every corner in
+       route-2
    * - R15
      - Port registers can spread by 80 ps under an 80 ps tree skew.
      - low
      - Port registers of each clock get their own 30 ps target.
-     - signoff clocks check and the skew script (open)
+     - signoff clocks check (port skew 15.5 ps, route-2) and
+       ``scripts/clock_report.sh``
    * - R16
      - Tying ``wmask_in`` pin by pin makes about 1,000 tie cells.
      - low
@@ -165,7 +170,8 @@ Second review
      - medium
      - In the shift SDC the case value is set on the flops' scan-enable pins
        and the clock gates' test enables stay free.
-     - signoff timing in mode ``shift`` (open until the first full run)
+     - signoff timing in mode ``shift``: hold met at every corner in
+       route-2
    * - S4
      - A held readback and the quarter stagger alone keep two sweeps apart; a
        late release lets two lanes share the one solver.

@@ -60,3 +60,13 @@ something are beside this file. Cell area counts the macros, as
      - 0
      - 12,928
      - route_1.rst
+   * - route-2
+     - da9cd2d
+     - GDS, full sign-off
+     - +15.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 13,239
+     - route_2.rst

@@ -1,0 +1,88 @@
+Second full pass: the grid and hold margin
+==========================================
+
+Run route-2 rebuilt the block with ``make final`` and the flow as committed
+in ``ff1e0c1`` (RTL ``da9cd2d``), with two changes from route-1: M7 straps at a
+5.4 um pitch in place of 21.6 um, and a 20 ps hold margin at global route.
+Synthesis, placement, stitching and the clock trees came out as in route-1
+(the same 5_place slack, chains and tree). Global routing added more hold
+buffers (3,143 endpoints below the margin) and took 32 minutes; detailed
+routing took 72 minutes and ended clean.
+
+The ECO stage then found six nets over its 10% slew margin and no setup or
+hold miss, and its reroute was still running when the sign-off had to be
+taken. The signed database is therefore the detailed-route database with
+fill and GDS (``flow/final.tcl`` on ``6_3_detail_route.odb``), without the
+ECO. ``signoff run signoff/achillea_lin.toml --record`` on it took 16
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-1
+     - route-2
+   * - checks passed
+     - 24
+     - 26
+   * - setup slack, SS
+     - +6.1 ps
+     - +15.5 ps
+   * - hold slack, FF
+     - -5.4 ps (4 endpoints)
+     - +6.4 ps
+   * - slew over 320 ps
+     - 27 pins at SS, 23 at FF
+     - 2 pins at SS (324.5 and 321.9 ps)
+   * - static IR drop
+     - 5.08% VDD, 5.11% VSS
+     - 2.13% VDD, 2.33% VSS
+   * - placed cells, cell area
+     - 64,692, 9,126 um2
+     - 67,723, 9,436 um2
+   * - utilization
+     - 55.7%
+     - 57.0%
+   * - power (TT, sustained workload)
+     - 84.1 mW, macros 55.8 mW
+     - 84.3 mW, macros 55.8 mW
+   * - wire
+     - 495 mm
+     - 497 mm
+   * - DRC, LVS, routing
+     - clean
+     - clean
+
+The result is SIGNOFF FAIL with one failing check, ``electrical``: the two
+pins over the slew limit in both modes at SS. They are listed in
+``signoff/pending``. Every other check passes: lock, design, bench,
+coverage (100% lines and branches), mutants (27 of 30, 20 of 20), gatesim,
+size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
+power, ir, drc, lvs, corners, parasitics, slack, clocks, sdc, constrained,
+exceptions and goals. The record check wrote its first row to
+``runs/signoff.csv``.
+
+Sign-off's clock figures at SS: mean insertion 217 ps, skew 34 ps, port
+registers within 15.5 ps of their mean, clock slew 24 ps at TT. The register
+files take 55.8 of the 84.3 mW (66%), an estimate because their Liberty is
+typical only and each is counted with 2 mW on top of it.
+
+Own checks on the same database: the scan shift passes through all twelve
+chains, the SLVT share is 5.1%, utilization 56.8% (cells and macros over the
+core), and the four-state reset simulation passes. ``scripts/clock_report.sh``
+with the sign-off's SPEF::
+
+    corner clock     sinks  earliest  latest   skew
+    ss     core_clk   7671     214.0   253.2   39.2
+    ff     core_clk   7671     131.3   161.2   29.9
+    ss     lane1_clk   151      92.7    97.6    4.9
+
+    corner lane   launch  bit skew   band  band %
+    ss     lane3   138.5      58.6  119.1   11.9%
+    ff     lane3    74.7      33.5   63.2    6.3%
+
+Port registers stay within 14 ps of their clock's mean in ``core_clk`` and
+5.5 ps in the lanes. The latency band is listed in ``signoff/pending``.
+
+Next: let the ECO stage finish on this database, take the GDS and sign it
+again; the six nets it repairs include the two above.

@@ -11,83 +11,84 @@ coefficients from them without dither. It is one flat ASAP7 block,
 `achillea_lin`, with a 1.0 GHz core clock and four asynchronous 1.0 GHz lane
 clocks.
 
-![Placement map](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-Placement map of the placed design (`make picture`, run place-2 at commit
-`da9cd2d`). The sixteen register files (grey blocks) sit in two rows at the
-north and south edges of the east half, the lane receivers (red) on the south
-edge of the west half, the correction pipelines (blue) above them and the
-output registers (yellow) at the north edge. The statistics engine (green)
-and packet unit (orange) share the band between the macro rows, and the
-solver (purple) lies between the lane receivers and the correction pipelines,
-drawn by its commit bus to the four lanes' coefficients. Only registers carry
-their unit's name after synthesis, so combinational cells are light grey.
+Routed layout of run route-2 (`make picture` on its GDS), signal layers M2
+to M7 and the M8 and M9 straps. The sixteen register files sit in two rows
+at the north and south edges of the east half, crossed by the M5 to M7 mesh
+that feeds them; the sample path fills the west half. A placement map by
+unit is in `doc/placement_map.png`.
 
 ## Status
 
-The design is **not signed off**. It is at the trial netlist: the RTL,
-testbench, model, constraints and the flow through placement are complete at
-full size, and the placed design meets 1.0 GHz at SS with ideal clocks. Clock
-trees, hold repair, scan stitching, routing, the GDS and the full sign-off run
-are still to come, and the RTL is not frozen. Figures below name the run and
-commit that made them (runs are recorded in `runs/`). Figures that depend on
-the register-file macros rest on their typical-only Liberty and are
-estimates.
+The design is **not signed off**. The first full pass is done: RTL,
+testbench, model, constraints and the whole flow from synthesis to GDS run
+at full size, and the complete sign-off has run in both modes on the routed
+block. The RTL is frozen. Figures name the run and commit that made them;
+runs are recorded in `runs/`. Figures that depend on the register-file
+macros rest on their typical-only Liberty and are estimates.
 
-Closed at this stage:
+**RTL freeze**: the RTL of commit `da9cd2d` is frozen, and every routed run
+so far is built from it. From here on, an RTL change needs a reason from a
+report, a review or a failing test, written in its commit and in `runs/`.
 
-- `signoff run signoff/achillea_lin.toml --only lock,design,bench,coverage,mutants`
-  gives SIGNOFF PARTIAL with every check run passing (CI dry run on commit
-  `0cdce54`): eleven bench runs, coverage, and mutants at 26 of 30 (general,
-  85% needed) and 20 of 20 (control).
-- `signoff run --early` on the globally placed database of place-2 passes
-  every check it runs (lock, placement taps, exceptions, constrained, sdc in
-  both modes), SIGNOFF PARTIAL, with the constraints of `89e11d7`.
-- The four-state reset simulation, the floorplan check and both of their
-  bad-input cases pass.
-- `bash .ci/run` from a clean clone with an empty HOME passes every step at
-  commit `0bda2c0` (exit 0). It takes about 40 minutes, most of it in global
-  placement.
+The last full sign-off (route-2, flow of `ff1e0c1`, detailed-route database
+without the ECO stage) gives **SIGNOFF FAIL with one failing check**:
+`electrical`, two pins over the 320 ps slew limit at SS (324.5 and 321.9
+ps). They are in `signoff/pending`, and a run of that check with the list in
+place reads SIGNOFF OPEN. The other 26 checks pass, among them
+slack in both modes at SS, TT and FF, clocks, crossings, equiv and rtl,
+gatesim, power, IR, routing, DRC and LVS. The ECO stage that repairs the
+two pins had not finished its reroute when the run was taken (see
+`runs/route_2.rst`). The recorded figures are in `runs/signoff.csv`.
+
+CI (`bash .ci/run`, which runs `make ci`) passed from a clean clone with an
+empty HOME at commit `ff1e0c1`, in about 40 minutes on 4 threads.
 
 ## Targets and results
 
-| target | specification | result | run, commit |
+| target | specification | result | run |
 |---|---|---|---|
-| clock | 1.0 GHz core and lane clocks, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | placed WNS 0 (worst +16.3 ps), TNS 0, ideal clocks | place-2, `da9cd2d` |
-| hold | met at FF | -8.6 ps at FF before any hold repair (macro `wdata_in`) | place-2, `da9cd2d` |
-| throughput | 4 samples per core cycle | 4.0 (`bench_samples_per_cycle`) | bench, `0cdce54` (CI dry run) |
-| latency | at most 17 core cycles, equal after every reset and SYSREF | 11 in every run (spread 0); the band near a core edge is open | bench, `0cdce54` (CI dry run) |
-| outline | about 2:1, long edges north and south, 52% | 213.4 x 106.9 um core, 51.9% at floorplan, 54% placed | place-2, `da9cd2d` |
-| size | about 48,000 placed cells (estimate) | 64,172 at synthesis, 61,639 placed, with RESIDUE_WIDTH 10 | place-2, `da9cd2d` |
-| SLVT | at most 32% of cells | 9.4% at synthesis, 4.6% placed | place-2, `da9cd2d` |
-| layers | signals M1 to M7, M8 and M9 power | grid on M1, M2, M5 to M9 with M9 pins; signals not routed yet | place-2 |
-| Gray pointers | bit skew 150 ps, launch to first stage 600 ps | launch at most 130 ps at SS, ideal clocks; skew not measured | place-2, `da9cd2d` |
-| skew, insertion | 80 ps, 350 ps in every domain | not measured (no clock tree yet) | - |
-| IR drop | 3% per rail, macros at 2 mW | not measured | - |
+| clock | 1.0 GHz core and lane clocks, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup +15.5 ps at SS, extracted, both modes | route-2 |
+| hold | met at every corner | +6.4 ps at FF | route-2 |
+| slew | Liberty's 320 ps | 2 pins over at SS (324.5 ps worst); open | route-2 |
+| throughput | 4 samples per core cycle | 4.0 (`bench_samples_per_cycle`), also on the final netlist | route-2 |
+| latency | at most 17 core cycles, equal after every reset and SYSREF | 11 in every run (spread 0); the band near a core edge stays open (below) | route-2 |
+| outline | about 2:1, long edges north and south, 52% | 215.0 x 108.0 um core, 51.9% at floorplan, 57.0% routed (cells and macros, sign-off's count) | route-2 |
+| size | about 48,000 placed cells (estimate) | 64,172 at synthesis, 67,723 placed and routed | route-2 |
+| SLVT | at most 32% of cells | 5.1% (`scripts/design_stats.tcl`) | route-2 |
+| layers | signals M1 to M7, M8 and M9 power | signals to M7 (3.2 mm of 497 mm on M7), grid M1, M2, M5 to M9, pins on M9 | route-2 |
+| skew, insertion | 80 ps, 350 ps in every domain | `core_clk` 214 to 253 ps at SS (skew 39 ps), 131 to 161 ps at FF (30 ps); lanes at most 98 ps, skew at most 9.5 ps (`scripts/clock_report.sh`, sign-off SPEF) | route-2 |
+| port registers | within 30 ps of their clock's mean | within 14 ps in `core_clk`, 5.5 ps in the lanes; sign-off port skew 15.5 ps | route-2 |
+| Gray pointers | bit skew 150 ps, launch to first stage 600 ps | launch at most 139 ps at SS and 75 ps at FF, bit skew at most 59 ps at SS | route-2 |
+| IR drop | 3% per rail, macros at 2 mW each | 2.13% VDD, 2.33% VSS (estimate) | route-2 |
+| power | from the sustained workload | 84.3 mW at TT, of which the register files 55.8 mW (66%, estimate) | route-2 |
+| scan | twelve chains, no chain across domains | 8 x about 953 in `core_clk`, 4 x 151 in the lanes; shift simulation passes on every chain | route-2 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 27 of 30 and 20 of 20 | route-2 |
 | calibration | converges without dither | rms error 25 to 2.4 LSB on the synthetic sub-ADC (model) | `model/synthetic_adc.py --width 10` |
 
 ## Open items
 
-- Clock trees (the planned `core_clk` tree, macro clock gates on the register
-  tree, four lane trees), hold repair, scan stitching of twelve chains,
-  routing, fill, GDS and the full sign-off run in both modes.
-- The project's own checks for skew and insertion delay, port-register
-  spread, the Gray-bus report with the latency band it implies, and the scan
-  shift simulation. Utilization is held by the floorplan check in CI; the SLVT
-  share above comes from the flow's reports and has no standing check yet.
-- The latency band: lanes whose edge falls within the pointer's launch delay
-  plus setup of a core edge come out one cycle later. The RTL simulation has
-  no delays and cannot show it; its width needs the routed Gray-bus report.
-- About 100 scan inputs break the 320 ps slew limit on the tie nets that hold
-  them until the chains are stitched.
-- Mutant survivors of the default draw on the final RTL: a power-only
-  clock-gate test-enable inversion, the sign of T2 as a first operand (never
-  negative there), a constant bit of a partial-product row that is always
-  shifted out, and bit 16 of a carry-save word of the cubic product, which
-  reaches the kept bits only through a carry across twelve ones; the last
-  wants a directed test. An earlier draw also left a count bit reached only
-  at N = 20.
-- The cell count is about a third above the plan's estimate of 48,000; the
+- `electrical`: two pins over the 320 ps slew limit at SS in both modes
+  (324.5 ps at `_097637_/A2`, 321.9 ps at `_096606_/A2`). The ECO stage
+  repairs them on the routed database; its reroute takes about as long as a
+  detailed route and had not finished for route-2.
+- The latency band (design review R1): a lane whose edge falls within
+  119 ps of a core edge at SS (11.9% of phases; 63 ps, 6.3%, at FF) can come out one
+  core cycle later. The RTL simulation over random phases has no delays and
+  cannot show it; `scripts/clock_report.sh` measures its width. It is listed
+  in `signoff/pending`.
+- The sign-off DRC deck ran on 53 of the die's 264 windows, as it draws
+  them; a full-die run was not made.
+- `make signoff` rebuilds from a clean checkout and runs every check, but a
+  whole rebuild with the ECO's reroute has not been run end to end: the
+  route-2 figures come from `make final` through detailed routing and the
+  final stage run on that database.
+- Mutant survivors: a clock-gate test-enable inversion that changes only
+  power, the sign of T2 where it cannot matter, and a partial-product bit
+  that never reaches the kept bits; `runs/mutants.rst` gives the argument
+  for each.
+- The cell count is about 40% above the plan's estimate of 48,000; the
   specification says which units exceed it.
 - Comparator offsets of the first stage are not calibrated out (an
   assumption of the solver, stated in the specification).
@@ -98,15 +99,32 @@ Closed at this stage:
 | folder | content |
 |---|---|
 | `rtl/` | Verilog RTL, one module per file; top `achillea_lin` |
-| `tb/` | self-checking testbench (ten runs) and simulation models of the two kit cells instantiated in the RTL |
+| `tb/` | self-checking testbench (twelve runs) and simulation models of the two kit cells instantiated in the RTL |
 | `model/` | bit-exact reference model, synthetic sub-ADC, macro simulation model, vector generator |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own SDC, arranged by clock and interface |
-| `flow/` | ORFS synthesis settings and the Tcl stages (floorplan, power grid, scan, placement) |
-| `scripts/` | the floorplan and scan-target check run in CI |
-| `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | specification, interface, design review |
-| `runs/` | run table and the record of each run that decided something |
-| `tests/cases/` | generated vectors and the floorplan check's bad-input case |
+| `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to GDS, the ECO stage and the hand-off views |
+| `scripts/` | the project's own checks (below) |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `doc/` | specification, interface, design review, layout pictures |
+| `runs/` | run table, the record of each run that decided something, and the recorded sign-off figures |
+| `tests/cases/` | generated vectors and the bad inputs of the project's own checks |
+
+## Own checks
+
+The sign-off command does not measure these, so the project has its own short
+scripts. Each has a bad-input case that must fail, run by `make selftests`
+(the scan, statistics, reset and floorplan ones also in CI).
+
+| script | checks | bad input |
+|---|---|---|
+| `scripts/four_state_reset.sh` | Icarus, four-state: no control output unknown after reset | the reset never applied |
+| `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, the twelve chains (one domain each, every first synchronizer stage followed by its second), routing layers | a moved macro, a pin on the wrong edge, a chain whose reset synchronizer feeds another flop |
+| `scripts/scan_shift.sh` | Verilator shift of patterns through every chain of a database, length and inversion | a cut hop, two swapped flops |
+| `scripts/clock_report.sh` | skew (80 ps) and insertion delay (350 ps) in every domain, port-register spread (30 ps), Gray-bus launch (600 ps), bit skew (150 ps) and latency band, at SS and FF in sessions of their own | a flop and a Gray bit behind delay cells |
+| `scripts/design_stats.tcl` | utilization (cells and macros over the core) and SLVT share (32%) | every cell swapped to SLVT, an empty block, a file that is no database |
+
+Flat timing across a hierarchy does not apply: the block is flat, and the
+sign-off times it whole.
 
 ## Tools
 
@@ -120,10 +138,14 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan check and its bad-input test |
-| `make place` | synthesis, floorplan, power grid, scan swap and placement into `build/achillea_lin` |
-| `make picture` | the layout picture of the placed design |
+| `make ci` | the test command: model self-test, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through scan stitching with its constraint, macro and supply checks, `signoff run --early` on the stitched database, the floorplan and chain check, and the bad-input tests of the floorplan, scan shift and statistics checks |
+| `make gds` | the whole flow into `build/achillea_lin`: synthesis, floorplan, grid, scan, placement, stitching, clock trees, routing, ECO, fill, GDS |
+| `make views` | the hand-off views in `build/achillea_lin/views`: LEF abstract, Liberty and SPEF at SS and FF, netlist, SDC |
+| `make signoff` | the flow, the views, `signoff run signoff/achillea_lin.toml` and the project's own checks on the routed block |
+| `make selftests` | every own check on its bad inputs |
+| `make picture` | the routed layout picture `doc/layout.png` |
 | `python3 model/synthetic_adc.py` | calibration convergence on the synthetic sub-ADC |
 
 Each stage reruns only when the content of its inputs changes. `build/` may be
-a link to a cache folder.
+a link to a cache folder. The whole flow takes about two hours on 8 threads,
+an hour of it in detailed routing, and the sign-off run about 15 minutes.
