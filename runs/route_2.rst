@@ -53,14 +53,56 @@ minutes.
      - clean
      - clean
 
+The run's summary lines, less its notes and the lock line::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 48 s
+    PASS  grid         7 of 7 items passed, 64 s
+    PASS  size         2 of 2 items passed, 66 s
+    PASS  structure    7 of 7 items passed, 73 s
+    PASS  design       14 of 14 items passed, 87 s
+    PASS  macros       7 of 7 items passed, 90 s
+    PASS  bench        19 of 19 items passed, 105 s
+    PASS  coverage     3 of 3 items passed, 148 s
+    PASS  crossings    6 of 6 items passed, 172 s
+    PASS  equiv        6 of 6 items passed, 192 s
+    PASS  parasitics   3 of 3 items passed, 254 s
+    FAIL  electrical   11 of 13 items passed, 254 s
+            fail slew/func/SS: 2 pins over; worst _097637_/A2 0.3245 ns (at most 0.32), _096606_/A2 0.3219 ns (at most 0.32)
+            fail slew/shift/SS: 2 pins over; worst _097637_/A2 0.3245 ns (at most 0.32), _096606_/A2 0.3219 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 260 s
+    PASS  corners      11 of 11 items passed, 264 s
+    PASS  lvs          7 of 7 items passed, 489 s
+    PASS  gatesim      24 of 24 items passed, 596 s
+    PASS  exceptions   3 of 3 items passed, 641 s
+    PASS  constrained  19 of 19 items passed, 642 s
+    PASS  clocks       34 of 34 items passed, 642 s
+    PASS  sdc          26 of 26 items passed, 642 s
+    PASS  power        7 of 7 items passed, 815 s
+    PASS  rtl          6 of 6 items passed, 860 s
+    PASS  mutants      2 of 2 items passed, 904 s
+    PASS  drc          3 of 3 items passed, 924 s
+    PASS  routing      6 of 6 items passed, 931 s
+    PASS  ir           2 of 2 items passed, 989 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL achillea_lin (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
 The result is SIGNOFF FAIL with one failing check, ``electrical``: the two
 pins over the slew limit in both modes at SS. They are listed in
-``signoff/pending``. Every other check passes: lock, design, bench,
+``signoff/pending``. Every other check that ran passes: design, bench,
 coverage (100% lines and branches), mutants (27 of 30, 20 of 20), gatesim,
 size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
 power, ir, drc, lvs, corners, parasitics, slack, clocks, sdc, constrained,
 exceptions and goals. The record check wrote its first row to
-``runs/signoff.csv``.
+``runs/signoff.csv``. The run was made in a separate clone of the same
+commit while the ECO stage kept the main build busy; there the lock
+check had no locked copy to compare with and was not applicable. It passed
+in route-1, and the limits file has not changed since.
 
 Sign-off's clock figures at SS: mean insertion 217 ps, skew 34 ps, port
 registers within 15.5 ps of their mean, clock slew 24 ps at TT. The register
