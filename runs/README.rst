@@ -70,3 +70,13 @@ something are beside this file. Cell area counts the macros, as
      - 0
      - 13,239
      - route_2.rst
+   * - route-2 ECO
+     - da9cd2d
+     - GDS, SIGNOFF PASS
+     - +15.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 13,240
+     - route_2.rst

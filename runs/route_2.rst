@@ -126,5 +126,24 @@ with the sign-off's SPEF::
 Port registers stay within 14 ps of their clock's mean in ``core_clk`` and
 5.5 ps in the lanes. The latency band is listed in ``signoff/pending``.
 
-Next: let the ECO stage finish on this database, take the GDS and sign it
-again; the six nets it repairs include the two above.
+The ECO
+-------
+
+The ECO stage then finished: 5 buffers and 1 resize on six nets, 21 nets
+rerouted, no setup or hold change, and a reroute of 34 minutes on 8 threads
+that ended clean. Its database went through ``flow/final.tcl`` and the GDS
+merge in a second clone of ``67cf11c`` while the main build was busy, and
+``signoff run signoff/achillea_lin.toml`` on it gave::
+
+    PASS  electrical   13 of 13 items passed, 249 s
+    PASS  slack        36 of 36 items passed, 254 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS achillea_lin: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The worst slew is now 284 ps at SS, setup +15.5 ps at SS and hold +6.0 ps at
+FF, with 67,728 placed cells, IR 2.13% and 2.33%, and 84.3 mW. Lock did not
+apply in that clone, as above. The own checks were run on the database
+before the ECO, whose eight changed cells touch no clock or scan net.
+
+Next: run ``make signoff`` from a clean checkout, which rebuilds this
+database through the ECO stage and makes the sign-off of record.

@@ -13,7 +13,7 @@ clocks.
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of run route-2 (`make picture` on its GDS), signal layers M2
+Routed layout of run route-2 before its ECO (`make picture` on its GDS), signal layers M2
 to M7 and the M8 and M9 straps. The sixteen register files sit in two rows
 at the north and south edges of the east half, crossed by the M5 to M7 mesh
 that feeds them; the sample path fills the west half. A placement map by
@@ -32,15 +32,19 @@ macros rest on their typical-only Liberty and are estimates.
 so far is built from it. From here on, an RTL change needs a reason from a
 report, a review or a failing test, written in its commit and in `runs/`.
 
-The last full sign-off (route-2, flow of `ff1e0c1`, detailed-route database
-without the ECO stage) gives **SIGNOFF FAIL with one failing check**:
-`electrical`, two pins over the 320 ps slew limit at SS (324.5 and 321.9
-ps). They are in `signoff/pending`, and a run of that check with the list in
-place reads SIGNOFF OPEN. The other 26 checks pass, among them
-slack in both modes at SS, TT and FF, clocks, crossings, equiv and rtl,
-gatesim, power, IR, routing, DRC and LVS. The ECO stage that repairs the
-two pins had not finished its reroute when the run was taken (see
-`runs/route_2.rst`). The recorded figures are in `runs/signoff.csv`.
+The last full sign-off (route-2 with its ECO stage, flow of `ff1e0c1`) gives
+**SIGNOFF PASS**: 28 checks pass and the rest do not apply. It was run in a
+clone of commit `67cf11c` beside the main build, where the lock check had no
+locked copy to compare with and did not apply; lock passed in route-1 in the
+main tree, and the limits file has not changed since. Among the checks are
+slack in both modes at SS, TT and FF, clocks, electrical, crossings, equiv
+and rtl, gatesim, power, IR, routing, DRC and LVS. The record check compared
+the run with `runs/signoff.csv` and passed. The design is still not called
+signed off here, because the clean-checkout `make signoff` that would make
+this the sign-off of record has not been run end to end (see `runs/route_2.rst`).
+The project's own checks pass on the route-2 database before its ECO, which
+changed 8 cells and no clock; their one open item,
+the latency band, is in `signoff/pending`.
 
 CI (`bash .ci/run`, which runs `make ci`) passed from a clean clone with an
 empty HOME at commit `ff1e0c1`, in about 40 minutes on 4 threads.
@@ -49,30 +53,29 @@ empty HOME at commit `ff1e0c1`, in about 40 minutes on 4 threads.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clock | 1.0 GHz core and lane clocks, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup +15.5 ps at SS, extracted, both modes | route-2 |
-| hold | met at every corner | +6.4 ps at FF | route-2 |
-| slew | Liberty's 320 ps | 2 pins over at SS (324.5 ps worst); open | route-2 |
+| clock | 1.0 GHz core and lane clocks, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup +15.5 ps at SS, extracted, both modes | route-2 ECO |
+| hold | met at every corner | +6.0 ps at FF | route-2 ECO |
+| slew | Liberty's 320 ps | worst 284 ps at SS after the ECO (two pins at 324.5 and 321.9 ps before it) | route-2 ECO |
 | throughput | 4 samples per core cycle | 4.0 (`bench_samples_per_cycle`), also on the final netlist | route-2 |
 | latency | at most 17 core cycles, equal after every reset and SYSREF | 11 in every run (spread 0); the band near a core edge stays open (below) | route-2 |
 | outline | about 2:1, long edges north and south, 52% | 215.0 x 108.0 um core, 51.9% at floorplan, 57.0% routed (cells and macros, sign-off's count) | route-2 |
-| size | about 48,000 placed cells (estimate) | 64,172 at synthesis, 67,723 placed and routed | route-2 |
+| size | about 48,000 placed cells (estimate) | 64,172 at synthesis, 67,728 placed and routed | route-2 ECO |
 | SLVT | at most 32% of cells | 5.1% (`scripts/design_stats.tcl`) | route-2 |
 | layers | signals M1 to M7, M8 and M9 power | signals to M7 (3.2 mm of 497 mm on M7), grid M1, M2, M5 to M9, pins on M9 | route-2 |
 | skew, insertion | 80 ps, 350 ps in every domain | `core_clk` 214 to 253 ps at SS (skew 39 ps), 131 to 161 ps at FF (30 ps); lanes at most 98 ps, skew at most 9.5 ps (`scripts/clock_report.sh`, sign-off SPEF) | route-2 |
 | port registers | within 30 ps of their clock's mean | within 14 ps in `core_clk`, 5.5 ps in the lanes; sign-off port skew 15.5 ps | route-2 |
 | Gray pointers | bit skew 150 ps, launch to first stage 600 ps | launch at most 139 ps at SS and 75 ps at FF, bit skew at most 59 ps at SS | route-2 |
-| IR drop | 3% per rail, macros at 2 mW each | 2.13% VDD, 2.33% VSS (estimate) | route-2 |
-| power | from the sustained workload | 84.3 mW at TT, of which the register files 55.8 mW (66%, estimate) | route-2 |
+| IR drop | 3% per rail, macros at 2 mW each | 2.13% VDD, 2.33% VSS (estimate) | route-2 ECO |
+| power | from the sustained workload | 84.3 mW at TT, of which the register files 55.8 mW (66%, estimate) | route-2 ECO |
 | scan | twelve chains, no chain across domains | 8 x about 953 in `core_clk`, 4 x 151 in the lanes; shift simulation passes on every chain | route-2 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 27 of 30 and 20 of 20 | route-2 |
 | calibration | converges without dither | rms error 25 to 2.4 LSB on the synthetic sub-ADC (model) | `model/synthetic_adc.py --width 10` |
 
 ## Open items
 
-- `electrical`: two pins over the 320 ps slew limit at SS in both modes
-  (324.5 ps at `_097637_/A2`, 321.9 ps at `_096606_/A2`). The ECO stage
-  repairs them on the routed database; its reroute takes about as long as a
-  detailed route and had not finished for route-2.
+- The clean-checkout `make signoff` has not been run end to end. The route-2
+  figures come from `make final` through the ECO stage, with the final stage,
+  GDS and sign-off run on the ECO database in a clone of the same commit.
 - The latency band (design review R1): a lane whose edge falls within
   119 ps of a core edge at SS (11.9% of phases; 63 ps, 6.3%, at FF) can come out one
   core cycle later. The RTL simulation over random phases has no delays and
@@ -80,10 +83,6 @@ empty HOME at commit `ff1e0c1`, in about 40 minutes on 4 threads.
   in `signoff/pending`.
 - The sign-off DRC deck ran on 53 of the die's 264 windows, as it draws
   them; a full-die run was not made.
-- `make signoff` rebuilds from a clean checkout and runs every check, but a
-  whole rebuild with the ECO's reroute has not been run end to end: the
-  route-2 figures come from `make final` through detailed routing and the
-  final stage run on that database.
 - Mutant survivors: a clock-gate test-enable inversion that changes only
   power, the sign of T2 where it cannot matter, and a partial-product bit
   that never reaches the kept bits; `runs/mutants.rst` gives the argument
