@@ -12,7 +12,8 @@ export OMP_NUM_THREADS = $(NUM_CORES)
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 RTL_FILES = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON))
-CONSTRAINTS = $(wildcard constraints/*.tcl) constraints/flow.sdc
+# The flow reads these; the view and mode SDCs are listed where they are used
+CONSTRAINTS = constraints/clocks.tcl constraints/ports.tcl constraints/crossings.tcl constraints/derates.tcl constraints/flow.sdc
 FLOW_COMMON = flow/common.tcl flow/plan.tcl
 
 # The platform overwrites DONT_USE_CELLS, so the list is passed on the command line.
@@ -137,16 +138,19 @@ check-floorplan-selftest: stitch
 .PHONY: signoff own-checks
 SIGNOFF_OUT = build/signoff/achillea_lin
 
+# Every check runs; the target fails on SIGNOFF FAIL or ERROR, and on an own
+# check that fails without a row in signoff/pending
+SIGNOFF_RECORD ?= --record
+
 signoff: gds views
-	-signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
-	$(MAKE) own-checks
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 own-checks:
-	sh scripts/four_state_reset.sh
-	ODB=$(BUILD)/6_final.odb sh scripts/scan_shift.sh
 	ODB=$(BUILD)/6_final.odb SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef \
-		SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef sh scripts/clock_report.sh
-	ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/design_stats.tcl
+		SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef sh scripts/own_checks.sh
 
 # Each of the project's own checks must fail on its bad input
 .PHONY: selftests
@@ -156,16 +160,29 @@ selftests: stitch cts
 	ODB=$(BUILD)/6_1_cts.odb sh scripts/clock_report.sh --selftest
 	ODB=$(BUILD)/5_2_stitch.odb sh tests/cases/design_stats_selftest.sh
 	sh tests/cases/check_floorplan_selftest.sh
+	sh tb/phase/run.sh clocks --selftest
+	sh tb/phase/run.sh phase-selftest
+	ODB=build/achillea_lin/missing.odb sh scripts/own_checks.sh > /dev/null 2>&1; test $$? -eq 1
 
-# Continuous integration: the function checks, the flow through placement,
-# the early sign-off on the placed database and the floorplan targets
+# Continuous integration: the function checks beside the flow through placement,
+# then the early sign-off on the placed database and the floorplan targets
 SIGNOFF_CONFIG = signoff/achillea_lin.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_FUNCTION_LOG = $(BUILD)/logs/ci_function.log
 
+# The function checks read only the sources, so they run in the background beside
+# the flow. Both results are collected before the placed database is checked.
 .PHONY: ci model-check check-reset
 ci: model-check check-reset
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function
-	$(MAKE) ci-flow
+	@mkdir -p $(BUILD)/logs
+	@echo "function checks: running beside the flow, log in $(CI_FUNCTION_LOG)"
+	@signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function > $(CI_FUNCTION_LOG) 2>&1 & checks=$$!; \
+	trap 'kill $$checks 2>/dev/null' INT TERM; \
+	$(MAKE) ci-flow && flow=0 || flow=1; \
+	wait $$checks && function=0 || function=1; \
+	if [ $$function -eq 0 ]; then cat $(CI_FUNCTION_LOG); else tail -40 $(CI_FUNCTION_LOG); echo "function checks: FAIL"; fi; \
+	[ $$flow -eq 0 ] || echo "flow through placement: FAIL"; \
+	[ $$function -eq 0 ] && [ $$flow -eq 0 ]
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_2_stitch.odb --out build/signoff/ci_early
 	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/5_2_stitch.odb
 	$(MAKE) check-floorplan-selftest
@@ -177,3 +194,29 @@ model-check:
 
 check-reset:
 	sh scripts/four_state_reset.sh --selftest
+
+# Testbench runs beside the sign-off bench, by tb/phase/run.sh. The sign-off
+# bench may not reach inside the design, so the register-file clock check
+# binds its probe into the RTL in a bench of its own.
+.PHONY: register-clocks register-clocks-selftest phase-sim phase-sim-selftest
+PHASE_OFFSETS ?= build/own_checks/clock_report/offsets.txt
+PHASE_ROUTED ?= if-present
+
+register-clocks:
+	sh tb/phase/run.sh clocks
+
+register-clocks-selftest:
+	sh tb/phase/run.sh clocks --selftest
+
+# Offsets 0, then SS and FF from the clock report's band section when it has
+# written them. PHASE_ROUTED=yes fails without them.
+phase-sim:
+	sh tb/phase/run.sh phase
+	@if [ -f $(PHASE_OFFSETS) ] || [ "$(PHASE_ROUTED)" = yes ]; then \
+		sh tb/phase/run.sh phase-routed $(PHASE_OFFSETS); \
+	else \
+		echo "phase-sim: $(PHASE_OFFSETS) not found, so the routed offsets were not simulated"; \
+	fi
+
+phase-sim-selftest:
+	sh tb/phase/run.sh phase-selftest

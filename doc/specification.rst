@@ -143,16 +143,53 @@ total                                                          11 to 12
 The limit is 17 cycles, so up to five pipeline stages can still be added if
 placed timing asks for them. Every stage added is entered in this table.
 
-The count holds for every lane phase except a band just before a core edge.
-The core samples the Gray pointer a launch delay plus the first stage's setup
-time after the lane edge, so a lane edge that falls within that band of the
-next core edge is seen one core cycle later. The RTL simulation has no delays
-and cannot show the band, so it is measured on the routed design by the
-Gray-bus report (launch delay and bit skew at SS and FF) and stays a listed
-open item with its width. The floorplan places each synchronizer's first stage
-against its pointer flops, aiming at about 100 ps of launch delay at SS,
-which also keeps the Gray bits' skew far below the 150 ps limit so that the
-synchronized pointer never takes a value that the lane never held.
+Each clock's edge is taken at its reference, the mean clock arrival over the
+clock's registers, which is also where the port budgets count from. The ADC
+launches a code a lane edge at the lane reference, and the DDC takes a sample
+at a core edge at the core reference.
+
+The count holds for every lane phase only if the core decides on a pointer
+step exactly at the counting boundary. It decides an offset later:
+
+.. math::
+
+   \text{offset} = (t_\text{pointer} - t_\text{lane ref}) + t_\text{launch} + t_\text{setup}
+                  - (t_\text{first stage} - t_\text{core ref})
+
+where the two clock terms are the clock arrivals at the pointer flop and at the
+first synchronizer stage, and the launch runs from the pointer flop's clock
+to the first stage's D. A lane edge that falls less than the offset before a
+core edge is caught one core cycle later than the count says. With a negative
+offset, a lane edge less than its magnitude after a core edge is caught one
+cycle earlier. The band is the range of phases between the counting boundary
+and the decision points of the pointer's three bits, and its width is what
+the Gray-bus report (``scripts/clock_report.sh band``) prints for each lane
+at SS and at FF, using late arrivals throughout. It also prints how far
+on-chip variation can move the decision point. No RTL simulation shows the
+band, because the RTL has no delays. The phase simulation gives the
+synchronizer model the measured offset of each lane to show what the band
+does to the latency.
+
+We close the offset with skew that stays inside each domain's 80 ps, in the
+clock-tree stage:
+
+- the pointer flops take their clock straight from the lane's root buffer,
+  which puts them 20 to 40 ps before their lane's reference at SS;
+- the six synchronizer flops of a lane take theirs from a chain of zero to
+  two buffers below their core leaf, chosen per lane from the offsets
+  measured at SS on the built tree, so that they sit up to 70 ps after the
+  core reference;
+- the pointer and synchronizer flops are fast (SLVT, x2), and each pointer
+  bit drives its first stage through a private inverter, with its other
+  loads behind a buffer;
+- the floorplan places each first stage against its pointer flops, which
+  keeps the Gray bits' skew far below the 150 ps limit, so that the
+  synchronized pointer never takes a value that the lane never held.
+
+Delays in the clock path scale with the corner as the launch does, so the
+offset stays small at FF as well. What remains is a band of a few to about
+15 ps, set by the 16 ps step of the chain and the spread of the lanes'
+trees; the figures of each run are in the run records.
 
 Lane receiver
 -------------

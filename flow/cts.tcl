@@ -146,6 +146,157 @@ foreach gate $macro_gates {
 }
 close $hung
 
+# Gray pointer crossings
+# The latency count runs from each clock's mean register arrival, so the core
+# decides on a lane's pointer an offset after the counting boundary: the
+# pointer flop's clock against its lane's mean, plus launch and setup, less the
+# first stage's clock against the core's mean. We close that offset with skew
+# inside each domain's limit: the pointer flops take their clock straight from
+# the lane's root buffer, the synchronizer flops theirs from a short chain
+# below their leaf, and the Gray bits get fast flops and a private inverter,
+# because synthesis merged the top Gray bit with the binary pointer's, which
+# drives the write decode.
+set capture_buffer BUFx2_ASAP7_75t_SL
+# Chain length per lane, from the offsets that scripts/clock_report.sh band
+# measured on this tree at SS: one stage moves the decision by about 16 ps,
+# and the latest chain must stay within the core skew limit
+set capture_stages {0 2 1 1 2 1 3 1}
+set crossing_flop SDFHx2_ASAP7_75t_SL
+set crossing_inverter INVx2_ASAP7_75t_SL
+set load_buffer BUFx2_ASAP7_75t_SL
+
+proc crossing_place {inst anchors} {
+    set xs {}
+    set ys {}
+    foreach anchor $anchors {
+        lassign [centre $anchor] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setPlacementStatus PLACED
+}
+
+proc crossing_net {name} {
+    return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc crossing_cell {master name anchors} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    crossing_place $inst $anchors
+    return $inst
+}
+
+proc align_crossings {report} {
+    global block db capture_stages crossing_flop crossing_inverter load_buffer capture_buffer
+    set crossings [open $report w]
+    foreach lane {0 1 2 3} {
+        set pointers {}
+        set stages {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[string match "u_rx$lane.wr_gray_q*" $name]} {
+                lappend pointers $inst
+            } elseif {[string match "u_rx$lane.u_gray_sync.stage*" $name]} {
+                lappend stages $inst
+            }
+        }
+        if {[llength $pointers] != 3 || [llength $stages] != 6} {
+            puts "Error: lane $lane has [llength $pointers] pointer flops and [llength $stages] synchronizer flops"
+            exit 1
+        }
+
+        # Pointer flops on the lane's root net
+        set root_net ""
+        set port_net [[$block findBTerm lane${lane}_clk] getNet]
+        foreach it [$port_net getITerms] {
+            if {[$it isInputSignal]} {
+                set root_net [[[$it getInst] findITerm Y] getNet]
+            }
+        }
+        foreach pointer $pointers {
+            [$pointer findITerm CLK] disconnect
+            [$pointer findITerm CLK] connect $root_net
+        }
+
+        # Synchronizer flops at the end of a chain below their leaf
+        set feed [[[lindex $stages 0] findITerm CLK] getNet]
+        for {set stage 0} {$stage < [dict get $capture_stages $lane]} {incr stage} {
+            set buffer [crossing_cell $capture_buffer clkbuf_capture_lane${lane}_$stage $stages]
+            set next [crossing_net clknet_capture_lane${lane}_$stage]
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $next
+            set feed $next
+        }
+        foreach flop $stages {
+            [$flop findITerm CLK] disconnect
+            [$flop findITerm CLK] connect $feed
+        }
+
+        # Fast flops, and a private inverter from each pointer bit to its first stage
+        foreach flop [concat $pointers $stages] {
+            $flop swapMaster [$db findMaster $crossing_flop]
+        }
+        foreach pointer $pointers {
+            regexp {wr_gray_q\\?\[(\d+)} [$pointer getName] -> bit
+            set first ""
+            foreach flop $stages {
+                if {[regexp {stage1_q\\?\[(\d+)} [$flop getName] -> stage_bit] && $stage_bit == $bit} {
+                    set first $flop
+                }
+            }
+            set data [$first findITerm D]
+            set launch_net [$data getNet]
+            set inverter [driver_of $launch_net]
+            set out_net [[$pointer findITerm QN] getNet]
+            if {$inverter eq "" || ![string match INV* [[$inverter getMaster] getName]] || [[$inverter findITerm A] getNet] ne $out_net} {
+                puts "Error: [$first getName] is not driven by an inverter on [$pointer getName]"
+                exit 1
+            }
+            $inverter swapMaster [$db findMaster $crossing_inverter]
+            crossing_place $inverter [list $pointer $first]
+
+            # The pointer's other loads behind a buffer, and the inverter's behind a twin of it
+            set pointer_loads {}
+            foreach it [$out_net getITerms] {
+                if {[$it isInputSignal] && [$it getInst] ne $inverter} {
+                    lappend pointer_loads $it
+                }
+            }
+            set inverter_loads {}
+            foreach it [$launch_net getITerms] {
+                if {[$it isInputSignal] && [$it getInst] ne $first} {
+                    lappend inverter_loads $it
+                }
+            }
+            if {[llength $pointer_loads] + [llength $inverter_loads]} {
+                set side_net [crossing_net gray_side_lane${lane}_$bit]
+                set buffer [crossing_cell $load_buffer gray_side_lane${lane}_$bit [list $pointer]]
+                foreach it $pointer_loads {
+                    $it disconnect
+                    $it connect $side_net
+                }
+                [$buffer findITerm A] connect $out_net
+                [$buffer findITerm Y] connect $side_net
+            }
+            if {[llength $inverter_loads]} {
+                set twin_net [crossing_net gray_twin_lane${lane}_$bit]
+                set twin [crossing_cell INVx1_ASAP7_75t_R gray_twin_lane${lane}_$bit [list $pointer]]
+                foreach it $inverter_loads {
+                    $it disconnect
+                    $it connect $twin_net
+                }
+                [$twin findITerm A] connect $side_net
+                [$twin findITerm Y] connect $twin_net
+            }
+            puts $crossings [format "lane %d bit %d: %s -> %s through %s, %d pointer loads and %d inverter loads moved" \
+                $lane $bit [$pointer getName] [$first getName] [$inverter getName] [llength $pointer_loads] [llength $inverter_loads]]
+        }
+    }
+    close $crossings
+}
+align_crossings $reports/cts_crossings.txt
+
 # Trees built: the SDC again, so that port budgets count from the mean arrival
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
@@ -171,7 +322,7 @@ write_stage 6_1_cts_tree
 # Timing repair at both corners; hold repair may use the platform's delay cells
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+repair_timing -hold -hold_margin 25 -max_buffer_percent 15
 set_flow_dont_use
 detailed_placement
 optimize_mirroring

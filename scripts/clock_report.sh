@@ -1,6 +1,6 @@
 #!/bin/sh
 # Clock skew and insertion delay, port-register spread and Gray-bus timing at SS and FF
-# Usage: ODB=build/achillea_lin/6_1_cts.odb [SPEF=x.spef | SPEF_SS=x.spef SPEF_FF=y.spef] sh scripts/clock_report.sh [skew|ports|gray]
+# Usage: ODB=build/achillea_lin/6_1_cts.odb [SPEF=x.spef | SPEF_SS=x.spef SPEF_FF=y.spef] sh scripts/clock_report.sh [skew|ports|gray|band]
 #        sh scripts/clock_report.sh --selftest
 set -u
 cd "$(dirname "$0")/.."
@@ -55,13 +55,13 @@ verdict() {
 }
 
 run() {
-    sections=${*:-skew ports gray}
+    sections=${*:-skew ports gray band}
     ODB=${ODB:-$BUILD/6_1_cts.odb}
     SPEF_SS=${SPEF_SS:-${SPEF:-}}
     SPEF_FF=${SPEF_FF:-${SPEF:-}}
     mkdir -p "$OUT"
     : > "$OUT/problems.txt"
-    rm -rf "$OUT/ss" "$OUT/ff"
+    rm -rf "$OUT/ss" "$OUT/ff" "$OUT/verdicts.txt"
 
     # Inputs
     if [ ! -f "$ODB" ]; then
@@ -97,23 +97,35 @@ run() {
                 printf "%-6s %-10s %9s %8s %8s %8s  %-4s  %s\n" corner clock registers mean low high result "farthest register"
             ;;
         gray)
-            section gray_bits.txt "Gray write pointers into the first synchronizer stage, per bit (ps from the lane clock's edge at its port)" \
-                printf "%-6s %-5s %3s %9s %9s %9s %9s %8s %9s\n" corner lane bit pointer launch "D late" "D early" setup capture
+            section gray_bits.txt "Gray write pointers into the first synchronizer stage, per bit (ps; pointer and capture clocks about their references, D from the lane clock's edge at its port)" \
+                printf "%-6s %-5s %3s %9s %9s %9s %9s %7s %9s %9s %9s %9s\n" corner lane bit pointer launch "D late" "D early" setup capture offset "OCV low" "OCV high"
             section gray_lanes.txt "Gray write pointers per lane (ps, limits: launch 600, bit skew 150)" \
-                printf "%-6s %-5s %10s %10s %8s %7s  %s\n" corner lane launch "bit skew" band "band %" result
+                printf "%-6s %-5s %10s %10s  %s\n" corner lane launch "bit skew" result
             echo "The launch delay is the late arrival at stage1_q/D less the late clock arrival at the pointer flop."
             echo "The bit skew is the spread of the late arrivals at stage1_q/D over the lane's bits."
-            echo "The band is the range of lane edges, relative to a core edge, for which a pointer change can"
-            echo "land one core cycle later: the latest D arrival plus that flop's setup, less the earliest"
-            echo "(early) D arrival over all bits, shown in ps and as a share of the core period. The first"
-            echo "stage's own clock arrivals (capture) are listed but not subtracted."
+            ;;
+        band)
+            section band.txt "Latency band per lane (ps about the counting core edge; references are the mean register clock arrivals)" \
+                printf "%-6s %-5s %8s %8s %8s %8s %8s %8s %8s %8s %7s  %s\n" corner lane "lane ref" "core ref" "offset" "to" "OCV low" "OCV high" "band at" "width" "share" result
+            echo "offset: late D arrival less the lane reference, plus setup, less the late capture clock arrival"
+            echo "less the core reference, lowest and highest over the lane's bits. A lane edge that falls less than"
+            echo "the offset before the counting core edge is caught one core cycle later (after it, for a negative"
+            echo "offset). The band spans the counting edge and every bit's decision point; a width of 0 means"
+            echo "every phase counts the same. The OCV window moves the decision point by on-chip variation"
+            echo "(early D and late capture clock against late D and early capture clock)."
+            cat "$OUT"/ss/offsets.txt "$OUT"/ff/offsets.txt > "$OUT/offsets.txt" 2>/dev/null
             ;;
         *)
-            echo "clock_report: unknown report $name (skew, ports or gray)"
+            echo "clock_report: unknown report $name (skew, ports, gray or band)"
             return 2
             ;;
         esac
-        verdict "$name" || failed="$failed $name"
+        if verdict "$name"; then
+            echo "$name PASS" >> "$OUT/verdicts.txt"
+        else
+            echo "$name FAIL" >> "$OUT/verdicts.txt"
+            failed="$failed $name"
+        fi
     done
 
     # Overall, when more than one report was asked for

@@ -243,14 +243,23 @@ close $table
 
 # Gray write pointers
 # Per bit: the launch delay is the late arrival at the first stage's D less
-# the late clock arrival at the pointer flop. The band is the range of lane
-# edges, relative to a core edge, over which some bit can miss the first
-# stage's setup and land one core cycle later.
+# the late clock arrival at the pointer flop. The latency count runs from the
+# lane edge at its reference to the core edge at its reference, the mean
+# register clock arrivals that the port budgets count from. A lane edge at
+# phase p after the counting core edge is caught at that edge if p + offset <= 0,
+# with offset = D - lane reference + setup - (capture clock - core reference),
+# all late. The window shows how far on-chip variation can move the offset:
+# late D and early capture clock against early D and late capture clock.
+# The first stage's hold time is not counted.
 set period [get_property [get_clocks core_clk] period]
+set core_reference [mean_clock_arrival core_clk]
 set bits_table [open $out/gray_bits.txt w]
 set lanes_table [open $out/gray_lanes.txt w]
+set band_table [open $out/band.txt w]
+set offsets_table [open $out/offsets.txt w]
 foreach lane {0 1 2 3} {
     set clock lane${lane}_clk
+    set lane_reference [mean_clock_arrival $clock]
     set pointers {}
     foreach cell [get_cells -quiet u_rx${lane}.wr_gray_q*] {
         if {[regexp {wr_gray_q\[(\d+)\]} [get_full_name $cell] -> bit]} {
@@ -265,26 +274,30 @@ foreach lane {0 1 2 3} {
     }
     if {![dict size $pointers] || [lsort [dict keys $pointers]] ne [lsort [dict keys $stages]]} {
         fail gray "lane$lane pointer bits [lsort [dict keys $pointers]] against first-stage bits [lsort [dict keys $stages]]"
-        puts $lanes_table [format "%-6s %-5s %10s %10s %8s %7s  %s" $corner lane$lane - - - - FAIL]
+        fail band "lane$lane not measured"
+        puts $lanes_table [format "%-6s %-5s %10s %10s  %s" $corner lane$lane - - FAIL]
         continue
     }
 
     set launches {}
     set late_arrivals {}
-    set latest_need {}
-    set early_arrivals {}
+    set offsets {}
+    set window_highs {}
+    set window_lows {}
     set measured 1
     foreach bit [lsort -integer [dict keys $pointers]] {
         set pointer [dict get $pointers $bit]
         set stage [dict get $stages $bit]
         set pointer_clock [clock_latency [get_pins [get_full_name $pointer]/CLK] $clock]
-        set capture_clock [clock_latency [get_pins [get_full_name $stage]/CLK] core_clk]
+        set capture_late [clock_latency [get_pins [get_full_name $stage]/CLK] core_clk]
+        set capture_early [clock_latency [get_pins [get_full_name $stage]/CLK] core_clk min]
         set data_pin [get_pins [get_full_name $stage]/D]
         set late [arrivals $data_pin $clock {rise fall} max 0]
         set early [arrivals $data_pin $clock {rise fall} min 0]
         set path [find_timing_paths -from $pointer -to $data_pin -path_delay max]
-        if {$pointer_clock eq "" || $capture_clock eq "" || ![llength $late] || ![llength $early] || ![llength $path]} {
+        if {$pointer_clock eq "" || $capture_late eq "" || $capture_early eq "" || ![llength $late] || ![llength $early] || ![llength $path]} {
             fail gray "lane$lane bit $bit not measured"
+            fail band "lane$lane bit $bit not measured"
             set measured 0
             continue
         }
@@ -292,24 +305,28 @@ foreach lane {0 1 2 3} {
         set early [tcl::mathfunc::min {*}$early]
         set setup [picoseconds [[lindex $path 0] margin]]
         set launch [expr {$late - $pointer_clock}]
+        set offset [expr {$late - $lane_reference + $setup - ($capture_late - $core_reference)}]
+        set window_high [expr {$late - $lane_reference + $setup - ($capture_early - $core_reference)}]
+        set window_low [expr {$early - $lane_reference - ($capture_late - $core_reference)}]
         lappend launches $launch
         lappend late_arrivals $late
-        lappend latest_need [expr {$late + $setup}]
-        lappend early_arrivals $early
+        lappend offsets $offset
+        lappend window_highs $window_high
+        lappend window_lows $window_low
         if {$launch > $launch_limit} {
             fail gray [format "lane%d bit %d launch %.1f ps over %.0f" $lane $bit $launch $launch_limit]
         }
-        puts $bits_table [format "%-6s %-5s %3d %9.1f %9.1f %9.1f %9.1f %8.1f %9.1f" $corner lane$lane $bit \
-            $pointer_clock $launch $late $early $setup $capture_clock]
+        puts $bits_table [format "%-6s %-5s %3d %9.1f %9.1f %9.1f %9.1f %7.1f %9.1f %9.1f %9.1f %9.1f" $corner lane$lane $bit \
+            [expr {$pointer_clock - $lane_reference}] $launch $late $early $setup \
+            [expr {$capture_late - $core_reference}] $offset $window_low $window_high]
     }
     if {!$measured} {
-        puts $lanes_table [format "%-6s %-5s %10s %10s %8s %7s  %s" $corner lane$lane - - - - FAIL]
+        puts $lanes_table [format "%-6s %-5s %10s %10s  %s" $corner lane$lane - - FAIL]
         continue
     }
 
     set launch_max [tcl::mathfunc::max {*}$launches]
     set bit_skew [expr {[tcl::mathfunc::max {*}$late_arrivals] - [tcl::mathfunc::min {*}$late_arrivals]}]
-    set band [expr {[tcl::mathfunc::max {*}$latest_need] - [tcl::mathfunc::min {*}$early_arrivals]}]
     set result PASS
     if {$launch_max > $launch_limit} {
         set result FAIL
@@ -318,11 +335,29 @@ foreach lane {0 1 2 3} {
         fail gray [format "lane%d bit skew %.1f ps over %.0f" $lane $bit_skew $bit_skew_limit]
         set result FAIL
     }
-    puts $lanes_table [format "%-6s %-5s %10.1f %10.1f %8.1f %6.1f%%  %s" $corner lane$lane \
-        $launch_max $bit_skew $band [expr {100.0 * $band / $period}] $result]
+    puts $lanes_table [format "%-6s %-5s %10.1f %10.1f  %s" $corner lane$lane $launch_max $bit_skew $result]
+
+    # The band: lane edges between the counting boundary and some bit's decision point
+    set offset_high [tcl::mathfunc::max {*}$offsets]
+    set offset_low [tcl::mathfunc::min {*}$offsets]
+    set band_low [expr {min(0.0, -$offset_high)}]
+    set band_high [expr {max(0.0, -$offset_low)}]
+    set width [expr {$band_high - $band_low}]
+    set result PASS
+    if {$width > 0.0} {
+        fail band [format "lane%d band %.1f ps (lane edges %+.1f to %+.1f ps about the core edge)" $lane $width $band_low $band_high]
+        set result FAIL
+    }
+    puts $band_table [format "%-6s %-5s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %6.1f%%  %s" $corner lane$lane \
+        $lane_reference $core_reference $offset_low $offset_high \
+        [tcl::mathfunc::min {*}$window_lows] [tcl::mathfunc::max {*}$window_highs] $band_low $width \
+        [expr {100.0 * $width / $period}] $result]
+    puts $offsets_table [format "%s %d %.1f %.1f" $corner $lane $offset_high $offset_low]
 }
 close $bits_table
 close $lanes_table
+close $band_table
+close $offsets_table
 
 close $failures
 set done [open $out/done w]

@@ -31,6 +31,11 @@ class achillea_lin_bench;
   localparam int WORD_READBACK = 4;
   localparam int WORD_OTHER = 5;
 
+  localparam int READ_PORT = 0;
+  localparam int WRITE_PORT = 1;
+  localparam int BOUNDARY_SLACK = 4;
+  localparam int CLOCK_SOURCE = 6;
+
   typedef enum int {LANE_OFF, LANE_SEARCH, LANE_LOCKED} lane_state_t;
 
   typedef struct packed {
@@ -143,7 +148,7 @@ class achillea_lin_bench;
   longint drop_loose [4];
   longint silent_last [4];
   longint valid_rise_capture [4];
-  int repeated_failures [6];
+  int repeated_failures [7];
   int quiet_failures;
   int base_latency;
   bit framed_expected;
@@ -203,6 +208,22 @@ class achillea_lin_bench;
   // Statistics run
   int rotation [4];
   logic [63:0] lane_fields [4][256];
+
+  // Register-file clocks, reported by a probe that only some runs bind in
+  static achillea_lin_bench current;
+  bit register_clocks;
+  bit register_clocks_exact;
+  longint register_pulses [4][4][2];
+  longint register_last_pulse [4][4][2];
+
+  // Phase run. The synchronizer model of that run fills in the offsets.
+  static bit gray_model [4];
+  static int gray_offset_ps [4];
+  static string gray_offset_source [4];
+  static string gray_model_problem;
+  int draws;
+  longint draw_phase [4][$];
+  int draw_latency [4][$];
 
   // Random numbers
 
@@ -1114,6 +1135,8 @@ class achillea_lin_bench;
 
   // Set-up before the clocks start
   function void configure();
+    if (!$value$plusargs("draws=%d", draws))
+      draws = 600;
     case (test_name)
       "sysref":
         sysref_phases();
@@ -1139,6 +1162,14 @@ class achillea_lin_bench;
         for (int k = 0; k < 4; k++)
           source_mode[k] = SOURCE_RANDOM;
       end
+      "phase": begin
+        pick_phases();
+        for (int k = 0; k < 4; k++) begin
+          source_mode[k] = SOURCE_RANDOM;
+          latency_check[k] = 1'b0;
+          frame_check[k] = 1'b0;
+        end
+      end
       default:
         pick_phases();
     endcase
@@ -1148,6 +1179,7 @@ class achillea_lin_bench;
       "sweeps": watchdog_cycles = 60000;
       "freeze": watchdog_cycles = 45000;
       "statistics": watchdog_cycles = 30000;
+      "phase": watchdog_cycles = longint'(draws) * 400 + 4000;
       default: watchdog_cycles = 20000;
     endcase
   endfunction
@@ -1400,6 +1432,89 @@ class achillea_lin_bench;
     return total;
   endfunction
 
+  // Register-file clocks
+
+  // The rotation slot counts from the edge after reset_end_edge. A lane's
+  // files are read at edge 1 of its read-modify-write and written at edge 4,
+  // so the write edge is one that no read port ever uses.
+  function int port_phase(int lane, int port);
+    return (lane + (port == READ_PORT ? 2 : 1)) % 4;
+  endfunction
+
+  function int rotation_phase(longint n);
+    return int'(((n - reset_end_edge) % 4 + 4) % 4);
+  endfunction
+
+  function bit clocks_judged(longint n);
+    return register_clocks && reset_end_edge != FAR && n > reset_end_edge
+           && !(n >= ready_skip_first && n <= reset_low_last + 1);
+  endfunction
+
+  // Interval boundaries of the lane clear its samples in flight
+  function bit near_boundary(int lane, longint n);
+    longint offset;
+    offset = ((n - reset_end_edge - longint'(lane) * 4096) % 16384 + 16384) % 16384;
+    return offset <= BOUNDARY_SLACK || offset >= 16384 - BOUNDARY_SLACK;
+  endfunction
+
+  // Rising edge of a register file's gated read or write clock
+  function void register_clock(int lane, int field, int port);
+    longint n;
+    int phase;
+    n = core_edges;
+    register_pulses[lane][field][port] = register_pulses[lane][field][port] + 1;
+    register_last_pulse[lane][field][port] = n;
+    if (!clocks_judged(n))
+      return;
+    phase = rotation_phase(n);
+    if (port == WRITE_PORT && phase != port_phase(lane, WRITE_PORT))
+      repeated_fail(CLOCK_SOURCE, $sformatf("lane %0d field %0d write clock pulses at edge %0d, off its write edge",
+                                            lane, field, n));
+    else if (port == READ_PORT && phase == port_phase(lane, WRITE_PORT))
+      repeated_fail(CLOCK_SOURCE, $sformatf("lane %0d field %0d read clock pulses at edge %0d, the lane's write edge",
+                                            lane, field, n));
+    else if (port == READ_PORT && register_clocks_exact && n >= window_first && n <= window_last
+             && phase != port_phase(lane, READ_PORT))
+      repeated_fail(CLOCK_SOURCE, $sformatf("lane %0d field %0d read clock pulses at edge %0d, off its read edge",
+                                            lane, field, n));
+  endfunction
+
+  // Under a steady workload every read and write edge of a lane clocks all
+  // four of its files.
+  function void check_register_clocks(longint n);
+    if (!register_clocks_exact || !clocks_judged(n) || n < window_first || n > window_last)
+      return;
+    for (int lane = 0; lane < 4; lane++)
+      for (int port = 0; port < 2; port++)
+        if (rotation_phase(n) == port_phase(lane, port) && !near_boundary(lane, n))
+          for (int field = 0; field < 4; field++)
+            if (register_last_pulse[lane][field][port] != n)
+              repeated_fail(CLOCK_SOURCE, $sformatf("lane %0d field %0d %s clock does not pulse at edge %0d", lane,
+                                                    field, port == READ_PORT ? "read" : "write", n));
+  endfunction
+
+  function void report_register_clocks();
+    int silent;
+    if (!register_clocks)
+      return;
+    silent = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      note($sformatf("lane %0d register-file clock pulses, read/write by field: %0d/%0d %0d/%0d %0d/%0d %0d/%0d", lane,
+                     register_pulses[lane][0][READ_PORT], register_pulses[lane][0][WRITE_PORT],
+                     register_pulses[lane][1][READ_PORT], register_pulses[lane][1][WRITE_PORT],
+                     register_pulses[lane][2][READ_PORT], register_pulses[lane][2][WRITE_PORT],
+                     register_pulses[lane][3][READ_PORT], register_pulses[lane][3][WRITE_PORT]));
+      for (int field = 0; field < 4; field++)
+        for (int port = 0; port < 2; port++)
+          if (register_pulses[lane][field][port] == 0)
+            silent++;
+    end
+    if (silent == 32)
+      fail("register-file clock check asked for, but no probe reported a clock pulse");
+    else if (silent > 0 && register_clocks_exact)
+      fail($sformatf("%0d of the 32 register-file clock pins never pulsed under the workload", silent));
+  endfunction
+
   // Runs
 
   task test_workload();
@@ -1408,6 +1523,7 @@ class achillea_lin_bench;
     start_block(frame_delays_for_phases(4'b0000), 4'b1111);
     check_status(4'hf, 4'hf);
 
+    register_clocks_exact = 1'b1;
     window_first = core_edges + 16;
     window_last = window_first + 16000 - 1;
     while (core_edges < window_last) begin
@@ -2581,6 +2697,217 @@ class achillea_lin_bench;
     check_status(4'hf, 4'hf);
   endtask
 
+  // Phase run
+
+  // Lane edge about the nearest core edge, negative before it
+  function longint relative_phase(int k);
+    longint p;
+    p = ((lane_phase_ps[k] - core_phase_ps) % period_ps + period_ps) % period_ps;
+    return p >= period_ps / 2 ? p - period_ps : p;
+  endfunction
+
+  // The lane clock only ever stretches, by less than a period
+  function void set_phase(int k, longint p);
+    lane_phase_ps[k] = lane_phase_ps[k] + ((core_phase_ps + p - lane_phase_ps[k]) % period_ps + period_ps) % period_ps;
+    lane_drift_target_ps[k] = lane_phase_ps[k];
+  endfunction
+
+  // Half the draws are spread over the period and half crowd the core edge.
+  // A phase on the core edge or on the decision point is never drawn, since
+  // the simulation orders events of one time step arbitrarily.
+  function longint draw_phase_for(int k);
+    longint p, reach;
+    reach = longint'(gray_offset_ps[k] < 0 ? -gray_offset_ps[k] : gray_offset_ps[k]) + 30;
+    do begin
+      if (random_range(0, 1) == 1)
+        p = longint'(random_range(-int'(period_ps / 2), int'(period_ps / 2) - 1));
+      else
+        p = longint'(random_range(-int'(reach), int'(reach)));
+    end while (p == 0 || p + gray_offset_ps[k] == 0);
+    return p;
+  endfunction
+
+  // The first synchronizer stage decides at the core edge moved by the offset
+  function int expected_latency(int k, longint p);
+    if (gray_offset_ps[k] > 0 && p < 0 && p + gray_offset_ps[k] > 0)
+      return LATENCY + 1;
+    if (gray_offset_ps[k] < 0 && p > 0 && p + gray_offset_ps[k] < 0)
+      return LATENCY - 1;
+    return LATENCY;
+  endfunction
+
+  task phase_core_reset(bit first);
+    if (!first)
+      assert_reset();
+    for (int k = 0; k < 4; k++)
+      set_phase(k, draw_phase_for(k));
+    cycles(6);
+    release_reset();
+    cycles(3);
+    host_write(ADDRESS_CONTROL, 32'h0000_0000);
+    cycles(16);
+    pulse_sysref();
+    wait_locked(4'hf, 200);
+  endtask
+
+  task phase_lane_reset(logic [3:0] lanes);
+    for (int k = 0; k < 4; k++)
+      if (lanes[k])
+        drop_allowed[k] = 1'b1;
+    next_cycle();
+    for (int k = 0; k < 4; k++)
+      if (lanes[k])
+        valid_level[k] = 1'b0;
+    cycles(8);
+    for (int k = 0; k < 4; k++)
+      if (lanes[k])
+        set_phase(k, draw_phase_for(k));
+    cycles(8);
+    for (int k = 0; k < 4; k++)
+      if (lanes[k] && lane_state[k] != LANE_OFF)
+        fail($sformatf("lane %0d still carries samples 16 cycles after its clock-valid fell", k));
+    next_cycle();
+    for (int k = 0; k < 4; k++)
+      if (lanes[k])
+        valid_level[k] = 1'b1;
+    wait_locked(lanes, 80);
+  endtask
+
+  function void record_draw(int d, string what, logic [3:0] lanes);
+    string text;
+    longint p;
+    text = "";
+    for (int k = 0; k < 4; k++) begin
+      p = relative_phase(k);
+      text = {text, $sformatf("  lane%0d %4d ps %0d%s", k, p, lane_latency[k], lanes[k] ? "*" : " ")};
+      if (lanes[k]) begin
+        draw_phase[k].push_back(p);
+        draw_latency[k].push_back(lane_latency[k]);
+        if (lane_latency[k] != expected_latency(k, p))
+          repeated_fail(k, $sformatf("lane %0d at %0d ps with a %0d ps offset has latency %0d, expected %0d", k, p,
+                                     gray_offset_ps[k], lane_latency[k], expected_latency(k, p)));
+      end
+    end
+    $display("draw %4d %-12s%s", d, what, text);
+  endfunction
+
+  // A SYSREF between draws finds every lane where its alignment put it
+  task phase_sysref();
+    int held [4];
+    for (int k = 0; k < 4; k++)
+      held[k] = lane_latency[k];
+    pulse_sysref();
+    cycles(12);
+    for (int k = 0; k < 4; k++)
+      if (lane_state[k] != LANE_LOCKED || lane_latency[k] != held[k])
+        fail($sformatf("lane %0d moved from latency %0d to %0d at a SYSREF", k, held[k], lane_latency[k]));
+    check_sticky(32'h0000_00ff, 0, "no drift or slip at a SYSREF between draws");
+  endtask
+
+  function void phase_summary();
+    longint keys [$];
+    longint below, above;
+    int latency, modal, low, high, count, first, last;
+    int seen [int];
+    string text;
+    low = 1000;
+    high = -1000;
+    foreach (draw_latency[k]) begin
+      seen.delete();
+      foreach (draw_latency[k][i]) begin
+        latency = draw_latency[k][i];
+        seen[latency] = seen.exists(latency) ? seen[latency] + 1 : 1;
+        if (latency < low)
+          low = latency;
+        if (latency > high)
+          high = latency;
+      end
+      modal = -1;
+      text = "";
+      foreach (seen[l]) begin
+        text = {text, $sformatf(" %0d (%0d draws)", l, seen[l])};
+        if (modal < 0 || seen[l] > seen[modal])
+          modal = l;
+      end
+      $display("PHASE lane %0d: offset %0d ps, %0d draws, latency%s", k, gray_offset_ps[k], draw_latency[k].size(),
+               text);
+      if (k == 0 || base_latency < 0)
+        base_latency = modal;
+
+      // Runs of another latency in phase order, with the draws around them
+      keys.delete();
+      foreach (draw_phase[k][i])
+        keys.push_back((draw_phase[k][i] + 10000) * 64 + longint'(draw_latency[k][i]));
+      keys.sort();
+      count = 0;
+      first = 0;
+      while (first < keys.size()) begin
+        latency = int'(keys[first] % 64);
+        if (latency == modal) begin
+          first++;
+          continue;
+        end
+        last = first;
+        while (last + 1 < keys.size() && int'(keys[last + 1] % 64) == latency)
+          last++;
+        below = first > 0 ? keys[first - 1] / 64 - 10000 : -period_ps / 2;
+        above = last + 1 < keys.size() ? keys[last + 1] / 64 - 10000 : period_ps / 2;
+        $display("PHASE lane %0d: latency %0d from %0d to %0d ps (%0d draws), latency %0d at %0d and %0d ps", k,
+                 latency, keys[first] / 64 - 10000, keys[last] / 64 - 10000, last - first + 1, modal, below, above);
+        count++;
+        first = last + 1;
+      end
+      if (count == 0 && keys.size() > 0)
+        $display("PHASE lane %0d: latency %0d at every phase drawn, %0d to %0d ps", k, modal, keys[0] / 64 - 10000,
+                 keys[keys.size() - 1] / 64 - 10000);
+    end
+    $display("FIGURE phase_latency_spread_cycles %0d", high - low);
+  endfunction
+
+  // Lane phases drawn again and again, each lane realigned from a core reset,
+  // its own reset or a reset of all lanes, with a SYSREF after every draw
+  task test_phase();
+    int kind;
+    logic [3:0] lanes;
+    string what;
+    for (int k = 0; k < 4; k++) begin
+      if (!gray_model[k])
+        fail($sformatf("lane %0d Gray pointer synchronizer has no phase model", k));
+      else
+        note($sformatf("lane %0d decision offset %0d ps (%s)", k, gray_offset_ps[k], gray_offset_source[k]));
+      if (gray_offset_ps[k] >= period_ps / 2 || -gray_offset_ps[k] >= period_ps / 2)
+        fail($sformatf("lane %0d decision offset %0d ps is not within half a period", k, gray_offset_ps[k]));
+    end
+    if (gray_model_problem != "")
+      fail(gray_model_problem);
+    if (error_count > 0)
+      return;
+
+    for (int d = 0; d < draws; d++) begin
+      kind = d % 6;
+      if (kind == 0) begin
+        what = "core reset";
+        lanes = 4'hf;
+        phase_core_reset(d == 0);
+      end else if (kind == 5) begin
+        what = "lane resets";
+        lanes = 4'hf;
+        phase_lane_reset(lanes);
+      end else begin
+        what = $sformatf("lane %0d reset", order[kind - 1]);
+        lanes = 4'b0001 << order[kind - 1];
+        phase_lane_reset(lanes);
+      end
+      record_draw(d, what, lanes);
+      for (int k = 0; k < 4; k++)
+        drop_allowed[k] = 1'b0;
+      phase_sysref();
+      if (stopping)
+        return;
+    end
+    phase_summary();
+  endtask
+
   // Run set-up
 
   function new(string name, int run_seed, real period);
@@ -2699,6 +3026,10 @@ class achillea_lin_bench;
     shuffle(order);
     special_lane = order[0];
     other_lane = order[1];
+
+    current = this;
+    register_clocks = $test$plusargs("register_clocks");
+    register_clocks_exact = 1'b0;
   endfunction
 
   function void shuffle(ref int values [4]);
@@ -2726,10 +3057,12 @@ class achillea_lin_bench;
       "freeze": test_freeze();
       "packet": test_packet();
       "cubic_carry": test_cubic_carry();
+      "phase": test_phase();
       default: fail({"unknown test ", test_name});
     endcase
 
     wait_idle();
+    report_register_clocks();
     if (base_latency < 0)
       fail("no latency was measured");
     else

@@ -162,6 +162,7 @@ module achillea_lin_tb;
       edge_time = bench.core_edge_ps;
       wait_until_ps(edge_time + bench.sample_offset_ps);
       bench.check_ddc(n, ddc_sample, ddc_overrange);
+      bench.check_register_clocks(n);
 
       wait_until_ps(edge_time + bench.drive_offset_ps);
       bench.packet_drive(n);
