@@ -69,3 +69,9 @@ max = 17
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline at RTL freeze: cells and macros of the frozen RTL at 52% utilization,
+# 2:1, with the die margin, about 24,630 um2
+[[goal]]
+figure = "die_area_um2"
+max = 25000
