@@ -12,13 +12,15 @@ coefficients from them without dither.
 
 The block is one flat ASAP7 design, ``achillea_lin``, at a 1.0 GHz core clock
 (``core_clk``) with four asynchronous 1.0 GHz lane clocks (``lane0_clk`` to
-``lane3_clk``), about 48,000 placed cells and sixteen ``fakeregfile_64x64``
-macros. Ports and registers are listed in the interface document; this document
-fixes the arithmetic, the timing of every unit and the physical plan.
+``lane3_clk``), 64,172 cells at synthesis (about 68,000 placed) and sixteen
+``fakeregfile_64x64`` macros. The plan's first estimate was about 48,000
+placed cells; the size is now that of the frozen RTL. Ports and registers
+are listed in the interface document; this document fixes the arithmetic,
+the timing of every unit and the physical plan.
 
 The top-level parameter ``RESIDUE_WIDTH`` (written R below, 10 to 14) sets the
-cubic path and the statistics widths. It is 10. Synthesis gives 66,386 cells
-at R = 10, 74,542 at 12 and 83,120 at 14, all above the plan's estimate of
+cubic path and the statistics widths. It is 10. A width study before the
+freeze gave 66,386 cells at R = 10, 74,542 at 12 and 83,120 at 14, all above the plan's estimate of
 about 48,000 placed cells, so the width nearest that count is the smallest.
 The calibration converges as well at R = 10 as at 12 (see the solver). The
 estimate was low mainly in three units. Synthesized alone with Yosys's
@@ -173,11 +175,13 @@ does to the latency.
 We close the offset with skew that stays inside each domain's 80 ps, in the
 clock-tree stage:
 
-- the pointer flops take their clock straight from the lane's root buffer,
-  which puts them 20 to 40 ps before their lane's reference at SS;
-- the six synchronizer flops of a lane take theirs from a chain of zero to
+- the pointer flops take their clock from the lane's root buffer, or, in
+  the two lanes whose trees have one level less, from a buffer of their own
+  on the lane port, which puts them 35 to 60 ps before their lane's
+  reference at SS;
+- the six synchronizer flops of a lane take theirs from a chain of one or
   two buffers below their core leaf, chosen per lane from the offsets
-  measured at SS on the built tree, so that they sit up to 70 ps after the
+  measured at SS on the built tree, so that they sit up to 60 ps after the
   core reference;
 - the pointer and synchronizer flops are fast (SLVT, x2), and each pointer
   bit drives its first stage through a private inverter, with its other
@@ -188,8 +192,8 @@ clock-tree stage:
 
 Delays in the clock path scale with the corner as the launch does, so the
 offset stays small at FF as well. What remains is a band of a few to about
-15 ps, set by the 16 ps step of the chain and the spread of the lanes'
-trees; the figures of each run are in the run records.
+15 ps, set by the 16 ps step of the chain, the spread of the lanes' trees
+and the core skew limit; the figures of each run are in the run records.
 
 Lane receiver
 -------------

@@ -151,16 +151,20 @@ close $hung
 # decides on a lane's pointer an offset after the counting boundary: the
 # pointer flop's clock against its lane's mean, plus launch and setup, less the
 # first stage's clock against the core's mean. We close that offset with skew
-# inside each domain's limit: the pointer flops take their clock straight from
-# the lane's root buffer, the synchronizer flops theirs from a short chain
-# below their leaf, and the Gray bits get fast flops and a private inverter,
-# because synthesis merged the top Gray bit with the binary pointer's, which
-# drives the write decode.
+# inside each domain's limit: the pointer flops take their clock from the
+# lane's root buffer, or from a buffer of their own on the lane port where the
+# lane tree is shallow, the synchronizer flops theirs from a short chain below
+# their leaf, and the Gray bits get fast flops and a private inverter, because
+# synthesis merged the top Gray bit with the binary pointer's, which drives
+# the write decode.
 set capture_buffer BUFx2_ASAP7_75t_SL
-# Chain length per lane, from the offsets that scripts/clock_report.sh band
-# measured on this tree at SS: one stage moves the decision by about 16 ps,
-# and the latest chain must stay within the core skew limit
-set capture_stages {0 2 1 1 2 1 3 1}
+# Chain length and pointer tap per lane, from the offsets that
+# scripts/clock_report.sh band measured on this tree at SS: one stage moves
+# the decision by about 16 ps, and the latest chain must stay within the core
+# skew limit
+set capture_stages {0 2 1 2 2 1 3 1}
+set pointer_buffer BUFx4f_ASAP7_75t_SL
+set pointer_taps {0 port 1 root 2 port 3 root}
 set crossing_flop SDFHx2_ASAP7_75t_SL
 set crossing_inverter INVx2_ASAP7_75t_SL
 set load_buffer BUFx2_ASAP7_75t_SL
@@ -178,7 +182,9 @@ proc crossing_place {inst anchors} {
 }
 
 proc crossing_net {name} {
-    return [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
 }
 
 proc crossing_cell {master name anchors} {
@@ -188,7 +194,7 @@ proc crossing_cell {master name anchors} {
 }
 
 proc align_crossings {report} {
-    global block db capture_stages crossing_flop crossing_inverter load_buffer capture_buffer
+    global block db capture_stages pointer_taps pointer_buffer crossing_flop crossing_inverter load_buffer capture_buffer
     set crossings [open $report w]
     foreach lane {0 1 2 3} {
         set pointers {}
@@ -206,17 +212,23 @@ proc align_crossings {report} {
             exit 1
         }
 
-        # Pointer flops on the lane's root net
-        set root_net ""
+        # Pointer flops on the lane's root net, or on a buffer of their own from the port
         set port_net [[$block findBTerm lane${lane}_clk] getNet]
-        foreach it [$port_net getITerms] {
-            if {[$it isInputSignal]} {
-                set root_net [[[$it getInst] findITerm Y] getNet]
+        if {[dict get $pointer_taps $lane] eq "port"} {
+            set pointer_net [crossing_net clknet_pointer_lane$lane]
+            set buffer [crossing_cell $pointer_buffer clkbuf_pointer_lane$lane $pointers]
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm Y] connect $pointer_net
+        } else {
+            foreach it [$port_net getITerms] {
+                if {[$it isInputSignal]} {
+                    set pointer_net [[[$it getInst] findITerm Y] getNet]
+                }
             }
         }
         foreach pointer $pointers {
             [$pointer findITerm CLK] disconnect
-            [$pointer findITerm CLK] connect $root_net
+            [$pointer findITerm CLK] connect $pointer_net
         }
 
         # Synchronizer flops at the end of a chain below their leaf
@@ -270,7 +282,7 @@ proc align_crossings {report} {
                 }
             }
             if {[llength $pointer_loads] + [llength $inverter_loads]} {
-                set side_net [crossing_net gray_side_lane${lane}_$bit]
+                set side_net [odb::dbNet_create $block gray_side_lane${lane}_$bit]
                 set buffer [crossing_cell $load_buffer gray_side_lane${lane}_$bit [list $pointer]]
                 foreach it $pointer_loads {
                     $it disconnect
@@ -280,7 +292,7 @@ proc align_crossings {report} {
                 [$buffer findITerm Y] connect $side_net
             }
             if {[llength $inverter_loads]} {
-                set twin_net [crossing_net gray_twin_lane${lane}_$bit]
+                set twin_net [odb::dbNet_create $block gray_twin_lane${lane}_$bit]
                 set twin [crossing_cell INVx1_ASAP7_75t_R gray_twin_lane${lane}_$bit [list $pointer]]
                 foreach it $inverter_loads {
                     $it disconnect
@@ -289,7 +301,15 @@ proc align_crossings {report} {
                 [$twin findITerm A] connect $side_net
                 [$twin findITerm Y] connect $twin_net
             }
-            puts $crossings [format "lane %d bit %d: %s -> %s through %s, %d pointer loads and %d inverter loads moved" \
+            # The hop to the second stage keeps its resolution time: no hold cells there
+        set hop [[$first findITerm QN] getNet]
+        $hop setDoNotTouch 1
+        foreach it [$hop getITerms] {
+            if {[$it isInputSignal] && [string match INV* [[[$it getInst] getMaster] getName]]} {
+                [[[$it getInst] findITerm Y] getNet] setDoNotTouch 1
+            }
+        }
+        puts $crossings [format "lane %d bit %d: %s -> %s through %s, %d pointer loads and %d inverter loads moved" \
                 $lane $bit [$pointer getName] [$first getName] [$inverter getName] [llength $pointer_loads] [llength $inverter_loads]]
         }
     }
@@ -322,7 +342,7 @@ write_stage 6_1_cts_tree
 # Timing repair at both corners; hold repair may use the platform's delay cells
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 25 -max_buffer_percent 15
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 set_flow_dont_use
 detailed_placement
 optimize_mirroring

@@ -97,7 +97,7 @@ run() {
                 printf "%-6s %-10s %9s %8s %8s %8s  %-4s  %s\n" corner clock registers mean low high result "farthest register"
             ;;
         gray)
-            section gray_bits.txt "Gray write pointers into the first synchronizer stage, per bit (ps; pointer and capture clocks about their references, D from the lane clock's edge at its port)" \
+            section gray_bits.txt "Gray write pointers into the first synchronizer stage, per bit (ps; pointer and capture clocks midway between early and late, about their references; D from the lane clock's edge at its port)" \
                 printf "%-6s %-5s %3s %9s %9s %9s %9s %7s %9s %9s %9s %9s\n" corner lane bit pointer launch "D late" "D early" setup capture offset "OCV low" "OCV high"
             section gray_lanes.txt "Gray write pointers per lane (ps, limits: launch 600, bit skew 150)" \
                 printf "%-6s %-5s %10s %10s  %s\n" corner lane launch "bit skew" result
@@ -107,8 +107,9 @@ run() {
         band)
             section band.txt "Latency band per lane (ps about the counting core edge; references are the mean register clock arrivals)" \
                 printf "%-6s %-5s %8s %8s %8s %8s %8s %8s %8s %8s %7s  %s\n" corner lane "lane ref" "core ref" "offset" "to" "OCV low" "OCV high" "band at" "width" "share" result
-            echo "offset: late D arrival less the lane reference, plus setup, less the late capture clock arrival"
-            echo "less the core reference, lowest and highest over the lane's bits. A lane edge that falls less than"
+            echo "offset: D arrival less the lane reference, plus setup, less the capture clock arrival less the core"
+            echo "reference, each arrival midway between early and late as the references are, lowest and highest"
+            echo "over the lane's bits. A lane edge that falls less than"
             echo "the offset before the counting core edge is caught one core cycle later (after it, for a negative"
             echo "offset). The band spans the counting edge and every bit's decision point; a width of 0 means"
             echo "every phase counts the same. The OCV window moves the decision point by on-chip variation"

@@ -245,12 +245,14 @@ close $table
 # Per bit: the launch delay is the late arrival at the first stage's D less
 # the late clock arrival at the pointer flop. The latency count runs from the
 # lane edge at its reference to the core edge at its reference, the mean
-# register clock arrivals that the port budgets count from. A lane edge at
-# phase p after the counting core edge is caught at that edge if p + offset <= 0,
-# with offset = D - lane reference + setup - (capture clock - core reference),
-# all late. The window shows how far on-chip variation can move the offset:
-# late D and early capture clock against early D and late capture clock.
-# The first stage's hold time is not counted.
+# register clock arrivals that the port budgets count from. Those means take
+# each register midway between its early and late arrival, so the offset
+# does too: a lane edge at phase p after the counting core edge is caught at
+# that edge if p + offset <= 0, with offset = D - lane reference + setup -
+# (capture clock - core reference), each arrival midway between early and
+# late. The window shows how far on-chip variation can move the offset: late
+# D and early capture clock against early D and late capture clock. The
+# first stage's hold time is not counted.
 set period [get_property [get_clocks core_clk] period]
 set core_reference [mean_clock_arrival core_clk]
 set bits_table [open $out/gray_bits.txt w]
@@ -289,13 +291,14 @@ foreach lane {0 1 2 3} {
         set pointer [dict get $pointers $bit]
         set stage [dict get $stages $bit]
         set pointer_clock [clock_latency [get_pins [get_full_name $pointer]/CLK] $clock]
+        set pointer_early [clock_latency [get_pins [get_full_name $pointer]/CLK] $clock min]
         set capture_late [clock_latency [get_pins [get_full_name $stage]/CLK] core_clk]
         set capture_early [clock_latency [get_pins [get_full_name $stage]/CLK] core_clk min]
         set data_pin [get_pins [get_full_name $stage]/D]
         set late [arrivals $data_pin $clock {rise fall} max 0]
         set early [arrivals $data_pin $clock {rise fall} min 0]
         set path [find_timing_paths -from $pointer -to $data_pin -path_delay max]
-        if {$pointer_clock eq "" || $capture_late eq "" || $capture_early eq "" || ![llength $late] || ![llength $early] || ![llength $path]} {
+        if {$pointer_clock eq "" || $pointer_early eq "" || $capture_late eq "" || $capture_early eq "" || ![llength $late] || ![llength $early] || ![llength $path]} {
             fail gray "lane$lane bit $bit not measured"
             fail band "lane$lane bit $bit not measured"
             set measured 0
@@ -305,7 +308,7 @@ foreach lane {0 1 2 3} {
         set early [tcl::mathfunc::min {*}$early]
         set setup [picoseconds [[lindex $path 0] margin]]
         set launch [expr {$late - $pointer_clock}]
-        set offset [expr {$late - $lane_reference + $setup - ($capture_late - $core_reference)}]
+        set offset [expr {($late + $early) / 2.0 - $lane_reference + $setup - (($capture_late + $capture_early) / 2.0 - $core_reference)}]
         set window_high [expr {$late - $lane_reference + $setup - ($capture_early - $core_reference)}]
         set window_low [expr {$early - $lane_reference - ($capture_late - $core_reference)}]
         lappend launches $launch
@@ -317,8 +320,8 @@ foreach lane {0 1 2 3} {
             fail gray [format "lane%d bit %d launch %.1f ps over %.0f" $lane $bit $launch $launch_limit]
         }
         puts $bits_table [format "%-6s %-5s %3d %9.1f %9.1f %9.1f %9.1f %7.1f %9.1f %9.1f %9.1f %9.1f" $corner lane$lane $bit \
-            [expr {$pointer_clock - $lane_reference}] $launch $late $early $setup \
-            [expr {$capture_late - $core_reference}] $offset $window_low $window_high]
+            [expr {($pointer_clock + $pointer_early) / 2.0 - $lane_reference}] $launch $late $early $setup \
+            [expr {($capture_late + $capture_early) / 2.0 - $core_reference}] $offset $window_low $window_high]
     }
     if {!$measured} {
         puts $lanes_table [format "%-6s %-5s %10s %10s  %s" $corner lane$lane - - FAIL]
