@@ -193,6 +193,91 @@ Second review
      - Readback reads a lane only at edges 2 and 3 of its slot.
      - ``test=statistics``
 
+Review of the crossing clocking
+------------------------------
+
+The clock-tree stage now moves the decision point of each lane's Gray
+pointer onto the latency count (specification, Latency) with skew inside
+each domain. Before the first routed run with it, the change was reviewed
+against the requirements and the specification by a reviewer who had no
+part in it, with the tree-stage databases and the Gray-bus report. Its
+figures below are placement estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - The band is not closed, and skew cannot close it. The decision point
+       moves 8 to 16 ps between SS and FF, about one chain step, so no chain
+       length fits both corners; on-chip variation moves it over about
+       100 ps at SS; the flop's own aperture stays.
+     - high
+     - Accepted. The latency band stays an open item with its routed width
+       at SS and FF, and the specification states what limits it. The
+       phase simulation runs at the measured offsets and at both edges of
+       the variation window.
+     - band section of ``scripts/clock_report.sh`` on the sign-off SPEF;
+       ``make phase-sim``; open
+   * - C2
+     - The band section took late arrivals against references that sit
+       midway between early and late, so it read about 11 ps low at SS and
+       8 ps low at FF, and the chains were chosen from those figures.
+     - high
+     - Every arrival in the offset is now taken midway between early and
+       late, as the references are, and the chains were chosen again.
+     - band section; no bad-input case for the offset itself yet (the
+       self-test delays a Gray bit)
+   * - C3
+     - Closing the corrected offset of lane 0 with the chain needs two more
+       buffers and puts its first stages 88 ps after the earliest core sink.
+     - medium
+     - The chains stop at two buffers, which keeps core skew near 66 ps at
+       the tree stage; lanes 0 and 2 take their pointer clock from a buffer
+       on the lane port instead.
+     - skew section of ``scripts/clock_report.sh``; sign-off ``clocks``
+   * - C4
+     - The offsets given to the phase simulation carry only the spread over
+       the Gray bits, not the variation window or the corner spread.
+     - medium
+     - The report also writes the window edges, and the phase simulation
+       runs both files at SS and FF.
+     - ``scripts/own_checks.sh`` (phase simulation)
+   * - C5
+     - The new chain nets were typed as signals, so they would be routed
+       and estimated as data nets.
+     - low
+     - The chain and pointer nets are typed as clock nets.
+     - global-route reports; clock report after routing
+   * - C6
+     - A hold cell (117 ps at SS) sits between the two synchronizer stages
+       in every bit, which costs resolution time. It predates the change.
+     - low
+     - The hop between the stages is marked do-not-touch before hold repair.
+       Its hold rests on clock-to-output and the inverter (both stages on one
+       clock net).
+     - sign-off hold at FF; ``crossings``
+   * - C7
+     - The same change raised the tree-stage hold margin from 15 to 25 ps,
+       which added about 4,250 hold cells without a path that needed it.
+     - low
+     - Back to 15 ps. The run at 25 ps is recorded with its figures
+       (global routing 14 min against 32, but setup -31.6 ps against
+       -11.9 ps there).
+     - ``runs/latency_band.rst``
+
+Checked and found sound: the Gray launch (66 to 72 ps at SS) and bit skew
+(under 6 ps) against 600 and 150 ps; skew and insertion in every domain;
+setup and hold at the tree stage; the lane reset synchronizer into the moved
+pointer flops; the scan hops into and out of the moved flops; the SLVT share
+(5.0%); the monitor's read-distance window against repeated or skipped
+pointer steps.
+
 Changes made by the specification
 ---------------------------------
 

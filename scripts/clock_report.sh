@@ -115,6 +115,7 @@ run() {
             echo "every phase counts the same. The OCV window moves the decision point by on-chip variation"
             echo "(early D and late capture clock against late D and early capture clock)."
             cat "$OUT"/ss/offsets.txt "$OUT"/ff/offsets.txt > "$OUT/offsets.txt" 2>/dev/null
+            cat "$OUT"/ss/offsets_window.txt "$OUT"/ff/offsets_window.txt > "$OUT/offsets_window.txt" 2>/dev/null
             ;;
         *)
             echo "clock_report: unknown report $name (skew, ports, gray or band)"

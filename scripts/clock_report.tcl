@@ -259,6 +259,7 @@ set bits_table [open $out/gray_bits.txt w]
 set lanes_table [open $out/gray_lanes.txt w]
 set band_table [open $out/band.txt w]
 set offsets_table [open $out/offsets.txt w]
+set windows_table [open $out/offsets_window.txt w]
 foreach lane {0 1 2 3} {
     set clock lane${lane}_clk
     set lane_reference [mean_clock_arrival $clock]
@@ -356,11 +357,14 @@ foreach lane {0 1 2 3} {
         [tcl::mathfunc::min {*}$window_lows] [tcl::mathfunc::max {*}$window_highs] $band_low $width \
         [expr {100.0 * $width / $period}] $result]
     puts $offsets_table [format "%s %d %.1f %.1f" $corner $lane $offset_high $offset_low]
+    puts $windows_table [format "%s %d %.1f %.1f" $corner $lane \
+        [tcl::mathfunc::max {*}$window_highs] [tcl::mathfunc::min {*}$window_lows]]
 }
 close $bits_table
 close $lanes_table
 close $band_table
 close $offsets_table
+close $windows_table
 
 close $failures
 set done [open $out/done w]

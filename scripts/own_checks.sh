@@ -51,7 +51,8 @@ if sh tb/phase/run.sh clocks > "$OUT/register_clocks.log" 2>&1; then
 else
     record register_clocks FAIL
 fi
-if sh tb/phase/run.sh phase-routed "$OUT/clock_report/offsets.txt" > "$OUT/phase_simulation.log" 2>&1; then
+if sh tb/phase/run.sh phase-routed "$OUT/clock_report/offsets.txt" > "$OUT/phase_simulation.log" 2>&1 &&
+    sh tb/phase/run.sh phase-routed "$OUT/clock_report/offsets_window.txt" > "$OUT/phase_simulation_window.log" 2>&1; then
     record phase_simulation PASS
 else
     record phase_simulation FAIL
