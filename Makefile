@@ -183,11 +183,16 @@ ci: model-check check-reset
 	if [ $$function -eq 0 ]; then cat $(CI_FUNCTION_LOG); else tail -40 $(CI_FUNCTION_LOG); echo "function checks: FAIL"; fi; \
 	[ $$flow -eq 0 ] || echo "flow through placement: FAIL"; \
 	[ $$function -eq 0 ] && [ $$flow -eq 0 ]
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_2_stitch.odb --out build/signoff/ci_early
-	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/5_2_stitch.odb
-	$(MAKE) check-floorplan-selftest
-	ODB=$(BUILD)/5_2_stitch.odb sh scripts/scan_shift.sh --selftest
-	ODB=$(BUILD)/5_2_stitch.odb sh tests/cases/design_stats_selftest.sh
+	@ODB=$(BUILD)/5_2_stitch.odb sh scripts/scan_shift.sh --selftest > $(BUILD)/logs/ci_scan_shift.log 2>&1 & shift=$$!; \
+	trap 'kill $$shift 2>/dev/null' INT TERM; \
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_2_stitch.odb --out build/signoff/ci_early || status=1; \
+	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/5_2_stitch.odb || status=1; \
+	$(MAKE) check-floorplan-selftest || status=1; \
+	ODB=$(BUILD)/5_2_stitch.odb sh tests/cases/design_stats_selftest.sh || status=1; \
+	wait $$shift || { status=1; echo "scan shift selftest: FAIL"; }; \
+	cat $(BUILD)/logs/ci_scan_shift.log; \
+	exit $$status
 
 model-check:
 	python3 model/achillea_lin_model.py

@@ -43,7 +43,17 @@ an edge where ``ren_in`` is high, and ``ren_in`` is the gate's own enable, so
 every edge that reads passes the gate whatever SE is. The extra edges that
 the open gate passes arrive with ``ren_in`` low and do nothing. Only power
 changes. A bench check on the gated clock would need a reference into the
-design, which the gate-level runs of the same bench cannot make.
+design, which the sign-off bench may not make (its ``design`` check counts
+every such reference). The check therefore runs in a bench of its own,
+``make register-clocks`` (``tb/phase/run.sh clocks``), which binds a probe
+into each register file and requires each of the 32 clock pins to pulse at
+its lane's read and write edges and nowhere else during the sustained
+workload. That run kills survivor 12: with the mutant, ``test=workload``
+reports ``lane 0 field 3 read clock pulses at edge 10, the lane's write
+edge`` and fails, while the sign-off bench passes. The mutant check of the
+sign-off command still counts 12 as a survivor, since it runs only the
+sign-off bench. The probe runs on the RTL only; the netlists keep no
+register-file hierarchy to bind to.
 
 Survivor 20 drops the sign of T2 where T2 is the first operand of the solver
 adder. That happens only in micro-ops 48, 52 and 56, each of which adds an S2
