@@ -107,11 +107,37 @@ gds: final
 		mkdir -p $(ORFS_RESULTS) $(BUILD)/orfs/logs/asap7/achillea_lin/base && cp $(BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def && \
 		$(ORFS_SYNTH) do-gds && cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/6_final.gds)
 
-# Hand-off views: LEF abstract, Liberty and SPEF at SS and FF, netlist and SDC
-.PHONY: views
-views: final
-	$(call stage,views,$(BUILD)/6_final.odb flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS) constraints/func.sdc,, \
-		VIEW_CORNER=SS $(OPENROAD) flow/views.tcl && VIEW_CORNER=FF $(OPENROAD) flow/views.tcl)
+# Hand-off views: LEF abstract, netlist and GDS; SPEF, and a late and an early
+# Liberty model of each mode, at SS and FF; the SDC of each mode. Per corner, one
+# session extracts and measures the ports' slews, then one session per mode.
+# The two corners run side by side on half the threads each.
+VIEW_THREADS = $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) / 2 : 1 )))
+VIEW_OPENROAD = openroad -exit -no_init -threads $(VIEW_THREADS)
+
+.PHONY: views view-compare worst-paths
+views: gds
+	$(call stage,views,$(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS) constraints/views.tcl constraints/func.sdc constraints/shift.sdc,, \
+		for corner in SS FF; do \
+			( for step in parasitics func shift; do \
+				VIEW_CORNER=$$corner VIEW_STEP=$$step $(VIEW_OPENROAD) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
+			done ) & \
+			eval pid_$$corner=$$!; \
+		done; \
+		status=0; wait $$pid_SS || status=1; wait $$pid_FF || status=1; \
+		tail -5 $(BUILD)/logs/views_SS.log $(BUILD)/logs/views_FF.log; \
+		[ $$status -eq 0 ] && cp $(BUILD)/6_final.gds $(BUILD)/views/achillea_lin.gds)
+
+# The timing models read back as an instance in an empty top, against flat
+# timing of the routed netlist, at SS and FF in both modes
+view-compare: views
+	VIEWS=$(BUILD)/views sh scripts/view_compare.sh
+
+# Ten worst setup endpoints at SS and hold endpoints at FF of each path group
+worst-paths: views
+	for corner in SS FF; do \
+		WORST_ODB=$(BUILD)/6_final.odb WORST_SPEF=$(BUILD)/views/achillea_lin_$$corner.spef WORST_CORNER=$$corner \
+			WORST_OUT=$(BUILD)/reports/worst_paths_$$corner.txt $(OPENROAD) scripts/worst_paths.tcl || exit 1; \
+	done
 
 # Layout pictures: the placement map by unit, and the routed layout from the GDS
 placement-map:
@@ -150,11 +176,11 @@ signoff: gds views
 
 own-checks:
 	ODB=$(BUILD)/6_final.odb SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef \
-		SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef sh scripts/own_checks.sh
+		SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef VIEWS=$(BUILD)/views sh scripts/own_checks.sh
 
 # Each of the project's own checks must fail on its bad input
 .PHONY: selftests
-selftests: stitch cts
+selftests: stitch cts views
 	sh scripts/four_state_reset.sh --selftest
 	ODB=$(BUILD)/5_2_stitch.odb sh scripts/scan_shift.sh --selftest
 	ODB=$(BUILD)/6_1_cts.odb sh scripts/clock_report.sh --selftest
@@ -163,6 +189,7 @@ selftests: stitch cts
 	sh tb/phase/run.sh clocks --selftest
 	sh tb/phase/run.sh phase-selftest
 	ODB=build/achillea_lin/missing.odb sh scripts/own_checks.sh > /dev/null 2>&1; test $$? -eq 1
+	VIEWS=$(BUILD)/views sh scripts/view_compare.sh --selftest
 
 # Continuous integration: the function checks beside the flow through placement,
 # then the early sign-off on the placed database and the floorplan targets

@@ -1,7 +1,7 @@
 #!/bin/sh
 # The project's own checks on the routed block. Every check runs; a failure
 # counts unless signoff/pending lists it under the same name.
-# Usage: ODB=... SPEF_SS=... SPEF_FF=... sh scripts/own_checks.sh
+# Usage: ODB=... SPEF_SS=... SPEF_FF=... VIEWS=... sh scripts/own_checks.sh
 set -u
 cd "$(dirname "$0")/.."
 OUT=${OWN_CHECKS_OUT:-build/own_checks}
@@ -56,6 +56,13 @@ if sh tb/phase/run.sh phase-routed "$OUT/clock_report/offsets.txt" > "$OUT/phase
     record phase_simulation PASS
 else
     record phase_simulation FAIL
+fi
+
+# Hand-off timing models against flat timing of the routed block
+if [ -n "${VIEWS:-}" ] && VIEWS=$VIEWS VIEW_COMPARE_OUT=$OUT/view_compare sh scripts/view_compare.sh > "$OUT/view_compare.log" 2>&1; then
+    record view_compare PASS
+else
+    record view_compare FAIL
 fi
 
 # Utilization and SLVT share
