@@ -168,15 +168,23 @@ SIGNOFF_OUT = build/signoff/achillea_lin
 # check that fails without a row in signoff/pending
 SIGNOFF_RECORD ?= --record
 
+# The own checks read the views' SPEF, so they run beside the sign-off command.
+SIGNOFF_LOG = build/signoff/achillea_lin.log
+
 signoff: gds views
+	@mkdir -p build/signoff
+	@echo "signoff: running beside the own checks, log in $(SIGNOFF_LOG)"
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
+	trap 'kill $$run 2>/dev/null' INT TERM; \
 	$(MAKE) own-checks || status=1; \
+	wait $$run || status=1; \
+	cat $(SIGNOFF_LOG); \
 	exit $$status
 
 own-checks:
-	ODB=$(BUILD)/6_final.odb SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef \
-		SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef VIEWS=$(BUILD)/views sh scripts/own_checks.sh
+	ODB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/views/achillea_lin_SS.spef \
+		SPEF_FF=$(BUILD)/views/achillea_lin_FF.spef VIEWS=$(BUILD)/views sh scripts/own_checks.sh
 
 # Each of the project's own checks must fail on its bad input
 .PHONY: selftests

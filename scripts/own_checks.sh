@@ -72,6 +72,12 @@ else
     record design_stats FAIL
 fi
 
+# Hand-off copies of the Gray-bus report and the phase simulation
+if [ -n "${VIEWS:-}" ] && [ -d "$VIEWS" ]; then
+    cp "$OUT/clock_report.log" "$VIEWS/gray_bus_report.txt"
+    cat "$OUT/phase_simulation.log" "$OUT/phase_simulation_window.log" > "$VIEWS/phase_simulation.txt" 2>/dev/null
+fi
+
 echo "Own checks on $ODB (logs in $OUT)"
 cat "$OUT/results.txt"
 if grep -q " FAIL$" "$OUT/results.txt"; then
