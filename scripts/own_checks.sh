@@ -51,7 +51,8 @@ if sh tb/phase/run.sh clocks > "$OUT/register_clocks.log" 2>&1; then
 else
     record register_clocks FAIL
 fi
-if sh tb/phase/run.sh phase-routed "$OUT/clock_report/offsets.txt" > "$OUT/phase_simulation.log" 2>&1 &&
+if sh tb/phase/run.sh phase > "$OUT/phase_simulation_rtl.log" 2>&1 &&
+    sh tb/phase/run.sh phase-routed "$OUT/clock_report/offsets.txt" > "$OUT/phase_simulation.log" 2>&1 &&
     sh tb/phase/run.sh phase-routed "$OUT/clock_report/offsets_window.txt" > "$OUT/phase_simulation_window.log" 2>&1; then
     record phase_simulation PASS
 else
@@ -75,7 +76,8 @@ fi
 # Hand-off copies of the Gray-bus report and the phase simulation
 if [ -n "${VIEWS:-}" ] && [ -d "$VIEWS" ]; then
     cp "$OUT/clock_report.log" "$VIEWS/gray_bus_report.txt"
-    cat "$OUT/phase_simulation.log" "$OUT/phase_simulation_window.log" > "$VIEWS/phase_simulation.txt" 2>/dev/null
+    cat "$OUT/phase_simulation_rtl.log" "$OUT/phase_simulation.log" "$OUT/phase_simulation_window.log" \
+        > "$VIEWS/phase_simulation.txt" 2>/dev/null
 fi
 
 echo "Own checks on $ODB (logs in $OUT)"
