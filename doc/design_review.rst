@@ -25,13 +25,14 @@ First review
        Gray bits make the pointer repeat, and a SYSREF after drift moves
        latency. A zero-delay phase sweep shows none of it.
      - high
-     - First synchronizer stage placed against the pointer flops (about
-       100 ps launch at SS). SYSREF keeps the running pointer when the new
-       one is one step away and flags drift. The band stays an open item
-       with its measured width.
+     - First synchronizer stage placed against the pointer flops; the
+       clock-tree stage moves the decision point onto the latency count
+       with skew (review of the crossing clocking below). SYSREF keeps the
+       running pointer when the new one is one step away and flags drift.
+       The band stays an open item with its measured width.
      - every run prints ``latency_cycles`` over random phases;
-       ``test=sysref``; Gray-bus report of ``scripts/clock_report.sh``
-       (route-2); the band stays open
+       ``test=sysref``; band section of ``scripts/clock_report.sh``; the
+       phase simulation with the measured offsets; the band stays open
    * - R2
      - A stopped lane clock freezes the lane's pointer and reset, so the core
        repeats old codes; a short clock-valid dropout misaligns the lane.
