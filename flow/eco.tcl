@@ -37,16 +37,28 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 set_flow_dont_use
 
-# Only new and resized cells move in legalization. A routed neighbour that
-# moved could lose every access point to its pins (DRT-1231 in the reroute).
+# Only new and resized cells move in legalization, each a site clear of its
+# neighbours. A new buffer abutting a routed flop left its scan-enable pin
+# without an access point, and the reroute stopped with DRT-1231.
 set held {}
+set placed_new {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
+    } else {
+        set cell [get_cells -quiet [$inst getName]]
+        if {[llength $cell]} {
+            lappend placed_new $cell
+        }
     }
+}
+if {[llength $placed_new]} {
+    set_placement_padding -instances $placed_new -left 1 -right 1
 }
 detailed_placement -max_displacement {1000 200}
 foreach inst $held {
@@ -80,28 +92,8 @@ puts "ECO: $changed cells changed, [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # With nothing changed the routing stands as it is
-# A pin without an access point stops the router on a net that was not
-# touched; that net loses its wires too and the router runs again
 if {$changed > 0} {
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        if {![catch {detailed_route -output_drc $reports/eco_violations.rpt -droute_end_iter 64 -verbose 1} message]} {
-            break
-        }
-        if {$attempt == 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
-            puts "Error: $message"
-            exit 1
-        }
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst $inst_name]
-        }
-        set net [[$inst findITerm $pin_name] getNet]
-        puts "ECO: $inst_name/$pin_name has no access point, rerouting [$net getName]"
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
+    detailed_route -output_drc $reports/eco_violations.rpt -droute_end_iter 64 -verbose 1
 }
 global_connect
 if {![design_is_routed]} {
