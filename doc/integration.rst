@@ -199,12 +199,20 @@ the same after every reset and every SYSREF. The bench measured 11 cycles in
 every run, with a spread of 0 (route-2). The limit in the specification is
 17.
 
-The count holds for every lane phase except a band just before a core edge,
-where the core samples the lane's write pointer one cycle later. A lane
-whose edge falls within **[BAND SS ps, to be filled]** of a core edge at SS
-(**[BAND SS %]** of phases; **[BAND FF ps]**, **[BAND FF %]**, at FF) can
-come out one core cycle later. **[Placeholder: band figures and the chip's
-handling of them to be filled in.]**
+The count holds for every lane phase except a band next to a core edge,
+where the core takes a lane's write pointer step one cycle later than the
+count says (specification, Latency). The clock-tree stage places the
+decision point close to the counting edge, and on the detailed-route
+database of run route-3 the band is 18.5, 2.9, 18.4 and 13.7 ps before a core
+edge at SS for lanes 0 to 3 (at most 1.9% of phases) and 5.4, 3.7, 5.3 and
+5.6 ps at FF (lane 1 after the edge at FF, where it comes out one cycle
+earlier). On-chip variation moves each decision point over about 80 ps at
+SS. A lane whose phase sits in its band can come out one cycle away from
+the others after an alignment, and a lane whose phase drifts across its
+decision point is reported by the next SYSREF as ``drift`` in ``STICKY``
+with its stream unbroken. The chip should read ``STICKY`` after each SYSREF
+and set ``FRAME`` from the lanes' phases as above. These figures are not yet
+from a signed database.
 
 Power and supply drop
 ---------------------

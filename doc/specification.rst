@@ -177,12 +177,12 @@ clock-tree stage:
 
 - the pointer flops take their clock from the lane's root buffer, or, in
   the two lanes whose trees have one level less, from a buffer of their own
-  on the lane port, which puts them 35 to 60 ps before their lane's
+  on the lane port, which puts them 35 to 45 ps before their lane's
   reference at SS;
 - the six synchronizer flops of a lane take theirs from a chain of one or
   two buffers below their core leaf, chosen per lane from the offsets
-  measured at SS on the built tree, so that they sit up to 60 ps after the
-  core reference;
+  measured at SS on the built tree, so that they sit 25 to 35 ps after the
+  core reference on the routed block;
 - the pointer and synchronizer flops are fast (SLVT, x2), and each pointer
   bit drives its first stage through a private inverter, with its other
   loads behind a buffer;
@@ -192,8 +192,9 @@ clock-tree stage:
 
 Delays in the clock path scale with the corner as the launch does, so the
 offset stays small at FF as well. What remains is a band of a few to about
-15 ps, set by the 16 ps step of the chain, the spread of the lanes' trees
-and the core skew limit; the figures of each run are in the run records.
+20 ps at SS, set by the 16 ps step of the chain, the spread of the lanes'
+trees and the core skew limit; the figures of each run are in the run
+records.
 
 Lane receiver
 -------------

@@ -80,3 +80,13 @@ something are beside this file. Cell area counts the macros, as
      - 0
      - 13,240
      - route_2.rst
+   * - route-3
+     - da9cd2d
+     - detailed route; ECO reroute stopped (DRT-1231)
+     - +14.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - -
+     - route_3.rst

@@ -48,6 +48,12 @@ arrival is taken midway between early and late, as the references are.
      - 2.8 to 18
      - 2.0 to 6.5
      - 64
+   * - 3
+     - as above
+     - route-3 detailed route, extracted
+     - 2.9 to 18.5
+     - 3.7 to 5.6
+     - 56
 
 Attempt 1 was the plan's: the first stage sits against the pointer flops, so
 the launch is short (82 to 139 ps at SS). It leaves the whole offset in
@@ -76,7 +82,8 @@ version of the report mixed late arrivals with midway references; the
 chains were chosen again after the fix.
 
 None of the three removes the band, so ``latency_band`` stays in
-``signoff/pending`` with the figures of the sign-off run. What limits it is
+``signoff/pending`` with the routed figures of route-3 (``runs/route_3.rst``),
+whose sign-off has not run yet. What limits it is
 the chain's step, the corner spread and the core skew limit. On-chip
 variation moves each decision point over a window of about 80 ps at SS (the
 report's OCV columns), and no clock placement removes the flop's own setup
@@ -113,4 +120,4 @@ Attempt 3 after its repair at the tree stage::
     ff     lane2     57.1    159.4     -1.2      1.1    -30.4     19.5     -1.1      2.3    0.2%  FAIL
     ff     lane3     51.0    159.4      1.2      2.0    -27.7     19.8     -2.0      2.0    0.2%  FAIL
 
-The routed figures of the sign-off run follow below once it has run.
+The routed figures of route-3 are in ``runs/route_3.rst``.

@@ -11,94 +11,137 @@ coefficients from them without dither. It is one flat ASAP7 block,
 `achillea_lin`, with a 1.0 GHz core clock and four asynchronous 1.0 GHz lane
 clocks.
 
-![Routed layout](doc/layout.png)
+![Layout](doc/layout.png)
 
-Routed layout of run route-2 before its ECO (`make picture` on its GDS), signal layers M2
-to M7 and the M8 and M9 straps. The sixteen register files sit in two rows
-at the north and south edges of the east half, crossed by the M5 to M7 mesh
-that feeds them; the sample path fills the west half. A placement map by
-unit is in `doc/placement_map.png`.
+The routed block of run route-2 with its ECO (`make picture` on its GDS):
+standard-cell density coloured by unit, and the sixteen register files in two rows at the
+north and south edges of the east half, with routing channels between the
+pairs. The lane receivers sit along the south edge by the ADC pins, the
+correction pipelines fill the west half below the DDC pins on the north
+edge, and the statistics engine and packet unit run between the register
+file rows. Routing and the M8 and M9 straps are left out.
 
 ## Status
 
-The design is **not signed off**. The first full pass is done: RTL,
-testbench, model, constraints and the whole flow from synthesis to GDS run
-at full size, and the complete sign-off has run in both modes on the routed
-block. The RTL is frozen. Figures name the run and commit that made them;
-runs are recorded in `runs/`. Figures that depend on the register-file
-macros rest on their typical-only Liberty and are estimates.
+The design is **not signed off**, and release 1.0 has not been made.
 
-**RTL freeze**: the RTL of commit `da9cd2d` is frozen, and every routed run
-so far is built from it. From here on, an RTL change needs a reason from a
-report, a review or a failing test, written in its commit and in `runs/`.
+The last full sign-off is that of route-2 with its ECO stage (flow of
+`ff1e0c1`): **SIGNOFF PASS**, 28 checks passed, run in a clone of `67cf11c`
+where the lock check did not apply (`runs/route_2.rst`). It is not the
+sign-off of record, because it did not come from one `make signoff` on a
+clean checkout.
 
-The last full sign-off (route-2 with its ECO stage, flow of `ff1e0c1`) gives
-**SIGNOFF PASS**: 28 checks pass and the rest do not apply. It was run in a
-clone of commit `67cf11c` beside the main build, where the lock check had no
-locked copy to compare with and did not apply; lock passed in route-1 in the
-main tree, and the limits file has not changed since. Among the checks are
-slack in both modes at SS, TT and FF, clocks, electrical, crossings, equiv
-and rtl, gatesim, power, IR, routing, DRC and LVS. The record check compared
-the run with `runs/signoff.csv` and passed. The design is still not called
-signed off here, because the clean-checkout `make signoff` that would make
-this the sign-off of record has not been run end to end (see `runs/route_2.rst`).
-The project's own checks pass on the route-2 database before its ECO, which
-changed 8 cells and no clock; their one open item,
-the latency band, is in `signoff/pending`.
+The run meant to be the sign-off of record, route-3 (`runs/route_3.rst`), is
+`make signoff` from a fresh clone with an empty `build/`. It built the block
+from synthesis through detailed routing with the new crossing clocking:
+0 routing violations, setup +14.6 ps at SS and hold +8.9 ps at FF on the
+flow's extraction. Its ECO stage, which mends two pins over the slew limit,
+stopped three times in the reroute with DRT-1231 (a pin without an access
+point) on one scan-enable pin. A fourth fix, which reroutes the other nets
+of every cell on a changed net, is committed and was still running when this
+was written, so route-3 has no sign-off verdict.
+
+The latency band (design review R1) is narrowed from 144 to 157 ps at SS to
+2.9 to 18.5 ps (3.7 to 5.6 ps at FF) on route-3 by clocking the Gray pointer
+crossings onto the latency count (`runs/latency_band.rst`). It is not gone,
+and it stays in `signoff/pending`.
 
 CI (`bash .ci/run`, which runs `make ci`) passed from a clean clone with an
-empty HOME at commit `ff1e0c1`, in about 40 minutes on 4 threads.
+empty HOME at commit `44670c7` in 33 minutes on 4 threads, with the function
+checks beside the flow; later commits change the flow after stitching, the
+views, the sign-off target, scripts and documents.
+
+**RTL freeze**: the RTL of commit `da9cd2d` is frozen; every routed run is
+built from it. An RTL change needs a reason from a report, a review or a
+failing test, written in its commit and in `runs/`. Figures that depend on
+the register-file macros rest on their typical-only Liberty and are
+estimates.
 
 ## Targets and results
 
+Each figure names its run; every run is built from the RTL of `da9cd2d`.
+route-2 ECO is the last database that went through the whole sign-off;
+route-3 carries the present flow as far as detailed routing.
+
 | target | specification | result | run |
 |---|---|---|---|
-| clock | 1.0 GHz core and lane clocks, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup +15.5 ps at SS, extracted, both modes | route-2 ECO |
-| hold | met at every corner | +6.0 ps at FF | route-2 ECO |
-| slew | Liberty's 320 ps | worst 284 ps at SS after the ECO (two pins at 324.5 and 321.9 ps before it) | route-2 ECO |
-| throughput | 4 samples per core cycle | 4.0 (`bench_samples_per_cycle`), also on the final netlist | route-2 |
-| latency | at most 17 core cycles, equal after every reset and SYSREF | 11 in every run (spread 0); the band near a core edge stays open (below) | route-2 |
-| outline | about 2:1, long edges north and south, 52% | 215.0 x 108.0 um core, 51.9% at floorplan, 57.0% routed (cells and macros, sign-off's count) | route-2 |
-| size | about 48,000 placed cells (estimate) | 64,172 at synthesis, 67,728 placed and routed | route-2 ECO |
-| SLVT | at most 32% of cells | 5.1% (`scripts/design_stats.tcl`) | route-2 |
-| layers | signals M1 to M7, M8 and M9 power | signals to M7 (3.2 mm of 497 mm on M7), grid M1, M2, M5 to M9, pins on M9 | route-2 |
-| skew, insertion | 80 ps, 350 ps in every domain | `core_clk` 214 to 253 ps at SS (skew 39 ps), 131 to 161 ps at FF (30 ps); lanes at most 98 ps, skew at most 9.5 ps (`scripts/clock_report.sh`, sign-off SPEF) | route-2 |
-| port registers | within 30 ps of their clock's mean | within 14 ps in `core_clk`, 5.5 ps in the lanes; sign-off port skew 15.5 ps | route-2 |
-| Gray pointers | bit skew 150 ps, launch to first stage 600 ps | launch at most 139 ps at SS and 75 ps at FF, bit skew at most 59 ps at SS | route-2 |
+| clock | 1.0 GHz core and lane clocks, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup +15.5 ps at SS, sign-off, both modes; route-3 +14.6 ps on the flow's extraction before its ECO | route-2 ECO; route-3 |
+| hold | met at every corner | +6.0 ps at FF, sign-off; route-3 +8.9 ps | route-2 ECO; route-3 |
+| slew | Liberty's 320 ps | worst 284 ps at SS after the ECO; route-3 has two pins at 327.7 and 327.5 ps before its ECO | route-2 ECO; route-3 |
+| throughput | 4 samples per core cycle | 4.0 (`bench_samples_per_cycle`), also on the final netlist | route-2 ECO |
+| latency | at most 17 core cycles, the same at every lane phase, reset and SYSREF | 11 cycles in every bench run; a band of 2.9 to 18.5 ps before a core edge at SS (3.7 to 5.6 ps at FF) where a lane comes out one cycle later, open | route-3 |
+| outline | about 2:1, long edges north and south, 52%; die at most 25,000 um2 | 219.3 x 112.3 um die (24,631 um2), 215.0 x 108.0 um core, 51.9% at floorplan, 57.0% routed | route-2 ECO |
+| size | about 48,000 placed cells, the plan's estimate; corrected to the frozen RTL | 64,172 at synthesis, 67,728 placed and routed; the correction pipelines (about 7,800 cells each against 5,500), the statistics engine (9,400 against 6,000) and the solver (13,500 against 5,000) exceed the estimate | route-2 ECO |
+| SLVT | at most 32% of cells | 5.1% (`scripts/design_stats.tcl`) | route-2 ECO |
+| layers | signals M1 to M7, M8 and M9 power | signals to M7, grid M1, M2, M5 to M9, supply pins on M9 | route-2 ECO |
+| skew, insertion | 80 ps, 350 ps in every domain | `core_clk` 212 to 268 ps at SS (skew 56 ps), 130 to 166 ps at FF; lanes 42 to 97 ps, skew at most 52 ps | route-3 |
+| port registers | within 30 ps of their clock's mean | within 12.3 ps in `core_clk`, 5.6 ps in the lanes | route-3 |
+| Gray pointers | bit skew 150 ps, launch to first stage 600 ps | launch at most 69 ps at SS and 39 ps at FF, bit skew at most 5.6 ps | route-3 |
 | IR drop | 3% per rail, macros at 2 mW each | 2.13% VDD, 2.33% VSS (estimate) | route-2 ECO |
 | power | from the sustained workload | 84.3 mW at TT, of which the register files 55.8 mW (66%, estimate) | route-2 ECO |
-| scan | twelve chains, no chain across domains | 8 x about 953 in `core_clk`, 4 x 151 in the lanes; shift simulation passes on every chain | route-2 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 27 of 30 and 20 of 20 | route-2 |
+| scan | twelve chains, no chain across domains | 8 x about 953 in `core_clk`, 4 x 151 in the lanes; shift simulation passes on every chain | route-2 ECO |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 27 of 30 and 20 of 20 | route-2 ECO |
+| views | timing models agree with flat timing | every port within 3.3 ps at SS and 2.5 ps at FF, both modes (`scripts/view_compare.sh`) | route-2 ECO |
 | calibration | converges without dither | rms error 25 to 2.4 LSB on the synthetic sub-ADC (model) | `model/synthetic_adc.py --width 10` |
 
 ## Open items
 
-- The clean-checkout `make signoff` has not been run end to end. The route-2
-  figures come from `make final` through the ECO stage, with the final stage,
-  GDS and sign-off run on the ECO database in a clone of the same commit.
-- The latency band (design review R1): a lane whose edge falls within
-  119 ps of a core edge at SS (11.9% of phases; 63 ps, 6.3%, at FF) can come out one
-  core cycle later. The RTL simulation over random phases has no delays and
-  cannot show it; `scripts/clock_report.sh` measures its width. It is listed
-  in `signoff/pending`.
+- No sign-off of record: route-3's ECO reroute stopped with DRT-1231, and
+  the fix that reroutes the other nets of every changed cell has not been
+  seen to finish (`runs/route_3.rst`). Release 1.0, the views from a signed
+  database, its Gray-bus report and phase simulation, and
+  `signoff run --release` wait for it.
+- The latency band: 2.9 to 18.5 ps at SS (1.9% of phases at most) and 3.7
+  to 5.6 ps at FF on route-3, limited by the 16 ps step of the crossing's
+  clock chain, the decision point's move between SS and FF, and the core
+  skew limit; on-chip variation moves the decision point over about 80 ps.
+  Listed in `signoff/pending`.
+- The register-file clock check runs in a bench of its own, because the
+  sign-off bench may not reach inside the design; the sign-off mutant check
+  still counts the clock-gate test-enable survivor (`runs/mutants.rst`).
+- CI takes about 33 minutes against an aim of 20; global placement alone
+  takes 16 to 18.
 - The sign-off DRC deck ran on 53 of the die's 264 windows, as it draws
   them; a full-die run was not made.
 - Mutant survivors: a clock-gate test-enable inversion that changes only
   power, the sign of T2 where it cannot matter, and a partial-product bit
   that never reaches the kept bits; `runs/mutants.rst` gives the argument
   for each.
-- The cell count is about 40% above the plan's estimate of 48,000; the
-  specification says which units exceed it.
+- The hand-off timing models need their `_min` twins at the chip for hold
+  on outputs launched from several registers (`runs/views.rst`).
 - Comparator offsets of the first stage are not calibrated out (an
   assumption of the solver, stated in the specification).
 - Flat timing across a hierarchy does not apply: the block is flat.
+
+## Hand-off
+
+`make signoff` builds everything below from the committed files into
+`build/achillea_lin/views`, and `doc/integration.rst` (a draft, with the
+figures of route-2 ECO) tells the chip team how to use it. No view has yet
+been built from a database of record; the views flow and its read-back were
+run on the route-2 ECO database.
+
+| file | content | made by |
+|---|---|---|
+| `achillea_lin.gds` | layout with fill | the platform's merge (`make gds`) |
+| `achillea_lin.lef` | abstract: signal pins on M5 (north, south) and M4 (west), supply straps on M9 | `flow/views.tcl` |
+| `achillea_lin.v` | routed netlist | `flow/views.tcl` |
+| `achillea_lin_SS.spef`, `achillea_lin_FF.spef` | extracted parasitics | `flow/views.tcl`, one session a corner |
+| `achillea_lin_MODE_CORNER.lib`, `..._min.lib` | late and early timing models of modes `func` and `shift` at SS and FF | `flow/views.tcl`, one session a corner and mode |
+| `achillea_lin_func.sdc`, `achillea_lin_shift.sdc` | constraints of both modes | `flow/views.tcl` |
+| `gray_bus_report.txt` | Gray-bus report: launch, bit skew and latency band per lane at SS and FF | `scripts/clock_report.sh` |
+| `phase_simulation.txt` | latency of every lane over randomized lane phases, as RTL and with the measured offsets | `tb/phase/run.sh` |
+
+The timing models are read back as an instance in an empty top and compared
+with flat timing of the routed block (`scripts/view_compare.sh`, in the own
+checks; `runs/views.rst`).
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | `rtl/` | Verilog RTL, one module per file; top `achillea_lin` |
-| `tb/` | self-checking testbench (twelve runs) and simulation models of the two kit cells instantiated in the RTL |
+| `tb/` | self-checking testbench (twelve runs), simulation models of the two kit cells instantiated in the RTL, and in `tb/phase/` the phase simulation and the register-file clock bench |
 | `model/` | bit-exact reference model, synthetic sub-ADC, macro simulation model, vector generator |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own SDC, arranged by clock and interface |
 | `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to GDS, the ECO stage and the hand-off views |
@@ -111,19 +154,22 @@ empty HOME at commit `ff1e0c1`, in about 40 minutes on 4 threads.
 ## Own checks
 
 The sign-off command does not measure these, so the project has its own short
-scripts. Each has a bad-input case that must fail, run by `make selftests`
-(the scan, statistics, reset and floorplan ones also in CI).
+scripts. `scripts/own_checks.sh` runs them all on the routed block, and a
+failure counts unless `signoff/pending` lists it. Each has a bad-input case
+that must fail, run by `make selftests` (the reset, floorplan, scan and
+statistics ones also in CI).
 
 | script | checks | bad input |
 |---|---|---|
 | `scripts/four_state_reset.sh` | Icarus, four-state: no control output unknown after reset | the reset never applied |
 | `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, the twelve chains (one domain each, every first synchronizer stage followed by its second), routing layers | a moved macro, a pin on the wrong edge, a chain whose reset synchronizer feeds another flop |
 | `scripts/scan_shift.sh` | Verilator shift of patterns through every chain of a database, length and inversion | a cut hop, two swapped flops |
-| `scripts/clock_report.sh` | skew (80 ps) and insertion delay (350 ps) in every domain, port-register spread (30 ps), Gray-bus launch (600 ps), bit skew (150 ps) and latency band, at SS and FF in sessions of their own | a flop and a Gray bit behind delay cells |
+| `scripts/clock_report.sh` | skew (80 ps) and insertion delay (350 ps) in every domain, port-register spread (30 ps), Gray-bus launch (600 ps) and bit skew (150 ps), and the latency band, at SS and FF in sessions of their own | a flop and a Gray bit behind delay cells |
+| `tb/phase/run.sh clocks` | each register file's clock pulses only in its lane's access cycles during the sustained workload (RTL, a probe bound into the register files) | the clock gates' test enable inverted |
+| `tb/phase/run.sh phase` | latency over randomized lane phases with a synchronizer model that takes the measured offsets | the RTL synchronizer, unreadable or missing offsets |
+| `scripts/view_compare.sh` | timing models against flat timing at every port, both modes, SS and FF (5 ps) | a model of the wrong corner, a moved setup arc |
 | `scripts/design_stats.tcl` | utilization (cells and macros over the core) and SLVT share (32%) | every cell swapped to SLVT, an empty block, a file that is no database |
-
-Flat timing across a hierarchy does not apply: the block is flat, and the
-sign-off times it whole.
+| `scripts/own_checks.sh` | runs the above on the routed block | a missing database |
 
 ## Tools
 
@@ -137,14 +183,17 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through scan stitching with its constraint, macro and supply checks, `signoff run --early` on the stitched database, the floorplan and chain check, and the bad-input tests of the floorplan, scan shift and statistics checks |
+| `make ci` | the test command: model self-test, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` beside the flow through scan stitching with its constraint, macro and supply checks, then `signoff run --early` on the stitched database, the floorplan and chain check, and the bad-input tests of the floorplan, scan shift and statistics checks |
 | `make gds` | the whole flow into `build/achillea_lin`: synthesis, floorplan, grid, scan, placement, stitching, clock trees, routing, ECO, fill, GDS |
-| `make views` | the hand-off views in `build/achillea_lin/views`: LEF abstract, Liberty and SPEF at SS and FF, netlist, SDC |
-| `make signoff` | the flow, the views, `signoff run signoff/achillea_lin.toml` and the project's own checks on the routed block |
+| `make views` | the hand-off views in `build/achillea_lin/views` |
+| `make signoff` | the flow, the views, `signoff run signoff/achillea_lin.toml --record` beside the own checks; fails on SIGNOFF FAIL or ERROR and on an own-check miss that `signoff/pending` does not list |
 | `make selftests` | every own check on its bad inputs |
-| `make picture` | the routed layout picture `doc/layout.png` |
+| `make phase-sim`, `make register-clocks` | the phase simulation and the register-file clock check on their own |
+| `make worst-paths` | the ten worst setup endpoints at SS and hold endpoints at FF of each path group |
+| `make picture` | the layout picture `doc/layout.png` from the GDS |
 | `python3 model/synthetic_adc.py` | calibration convergence on the synthetic sub-ADC |
 
 Each stage reruns only when the content of its inputs changes. `build/` may be
-a link to a cache folder. The whole flow takes about two hours on 8 threads,
-an hour of it in detailed routing, and the sign-off run about 15 minutes.
+a link to a cache folder. The whole flow takes about two and a half hours
+on 8 threads, an hour of it in detailed routing, and the sign-off run with
+the own checks beside it about 25 minutes.
