@@ -20,12 +20,15 @@ commit    ECO legalization and reroute                               result
 e389952   8 buffers, 3 neighbours moved, 25 nets rerouted            DRT-1231 after 30 min
 3a97deb   unchanged cells locked: 8 cells, 16 nets                   DRT-1231 after 30 min
 8bf3af5   new cells also a site clear of their neighbours            DRT-1231 after 30 min
-b464b6d   the other nets of every cell on a touched net rerouted     running when this was written (421 nets)
+b464b6d   the other nets of every cell on a touched net rerouted     DRT-1231 after 25 min (421 nets)
 ========  =========================================================  ===============
 
-The pin's own net is one of those the ECO reroutes, so its access points are
-lost to the routed wires of the cell's other nets, which the fourth try now
-reroutes too. Without the ECO the detailed-route database has two pins over
+Each try stops in the router's third pass on the same pin, whatever the
+ECO's legalization and however many nets it reroutes, so neither a moved
+neighbour, the new buffer's abutment, nor the wires of the cell's other
+nets explain it. What takes the pin's access points is not found yet; the
+next steps are to find which new cell and which wires sit over the pin, and
+to reroute from the global-route guides with every signal wire destroyed. Without the ECO the detailed-route database has two pins over
 the 320 ps slew limit at SS (327.7 and 327.5 ps), as route-2 had before its
 ECO, so it cannot be signed as it is.
 

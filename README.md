@@ -36,10 +36,9 @@ The run meant to be the sign-off of record, route-3 (`runs/route_3.rst`), is
 from synthesis through detailed routing with the new crossing clocking:
 0 routing violations, setup +14.6 ps at SS and hold +8.9 ps at FF on the
 flow's extraction. Its ECO stage, which mends two pins over the slew limit,
-stopped three times in the reroute with DRT-1231 (a pin without an access
-point) on one scan-enable pin. A fourth fix, which reroutes the other nets
-of every cell on a changed net, is committed and was still running when this
-was written, so route-3 has no sign-off verdict.
+stopped four times in the reroute with DRT-1231 (a pin without an access
+point) on one scan-enable pin, through three different fixes of the ECO
+stage, so route-3 has no sign-off verdict.
 
 The latency band (design review R1) is narrowed from 144 to 157 ps at SS to
 2.9 to 18.5 ps (3.7 to 5.6 ps at FF) on route-3 by clocking the Gray pointer
@@ -86,9 +85,9 @@ route-3 carries the present flow as far as detailed routing.
 
 ## Open items
 
-- No sign-off of record: route-3's ECO reroute stopped with DRT-1231, and
-  the fix that reroutes the other nets of every changed cell has not been
-  seen to finish (`runs/route_3.rst`). Release 1.0, the views from a signed
+- No sign-off of record: route-3's ECO reroute stopped four times with
+  DRT-1231 on one scan-enable pin, and its cause is not found yet
+  (`runs/route_3.rst`). Release 1.0, the views from a signed
   database, its Gray-bus report and phase simulation, and
   `signoff run --release` wait for it.
 - The latency band: 2.9 to 18.5 ps at SS (1.9% of phases at most) and 3.7
