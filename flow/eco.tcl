@@ -38,8 +38,7 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 set_flow_dont_use
 
 # Only new and resized cells move in legalization, each a site clear of its
-# neighbours. A new buffer abutting a routed flop left its scan-enable pin
-# without an access point, and the reroute stopped with DRT-1231.
+# neighbours, so that routed cells keep their pin access
 set held {}
 set placed_new {}
 foreach inst [$block getInsts] {
