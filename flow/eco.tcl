@@ -81,31 +81,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# Pins on the touched nets lose their access points to the routed wires of
-# their own cells' other nets (DRT-1231 in the reroute), so those nets are
-# rerouted as well. Clock nets keep their wires.
-set neighbours [dict create]
-dict for {name net} $touched {
-    foreach iterm [$net getITerms] {
-        foreach other [[$iterm getInst] getITerms] {
-            set other_net [$other getNet]
-            if {$other_net eq "NULL" || [$other_net isSpecial] || [$other_net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            set clocked 0
-            foreach pin [$other_net getITerms] {
-                if {[[$pin getMTerm] getName] in {CLK GCLK}} {
-                    set clocked 1
-                    break
-                }
-            }
-            if {!$clocked} {
-                dict set neighbours [$other_net getName] $other_net
-            }
-        }
-    }
-}
-set touched [dict merge $neighbours $touched]
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
