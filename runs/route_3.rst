@@ -28,7 +28,8 @@ ECO's legalization and however many nets it reroutes, so neither a moved
 neighbour, the new buffer's abutment, nor the wires of the cell's other
 nets explain it. What takes the pin's access points is not found yet; the
 next steps are to find which new cell and which wires sit over the pin, and
-to reroute from the global-route guides with every signal wire destroyed. Without the ECO the detailed-route database has two pins over
+to reroute from the global-route guides with every signal wire destroyed.
+The wider reroute of the fourth try was taken out of the flow again. Without the ECO the detailed-route database has two pins over
 the 320 ps slew limit at SS (327.7 and 327.5 ps), as route-2 had before its
 ECO, so it cannot be signed as it is.
 
