@@ -59,8 +59,12 @@ estimates.
 ## Targets and results
 
 Each figure names its run; every run is built from the RTL of `da9cd2d`.
-route-2 ECO is the last database that went through the whole sign-off;
-route-3 carries the present flow as far as detailed routing.
+route-2 ECO (flow of `ff1e0c1`, final stage, GDS and sign-off in a clone of
+`67cf11c`) is the last database that went through the whole sign-off, and
+the own checks pass on it with the latency band open. route-3 (flow of
+`8bf3af5`; its stages up to detailed routing unchanged since `e389952`)
+carries the present flow as far as detailed routing. The runs are recorded
+in `runs/route_2.rst` and `runs/route_3.rst`.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -90,6 +94,17 @@ route-3 carries the present flow as far as detailed routing.
   (`runs/route_3.rst`). Release 1.0, the views from a signed
   database, its Gray-bus report and phase simulation, and
   `signoff run --release` wait for it.
+- Not yet run on a database of record: the worst-path lists (run on route-2
+  ECO only), the view read-back, the phase simulation with routed offsets
+  and the sign-off of the crossing clocking's route-3 database.
+- Known weaknesses of the own checks: the phase simulation gives one offset
+  to all three Gray bits of a lane and models no metastability; the
+  register-file clock check takes each lane's access edges from the bench's
+  own bookkeeping and runs on the RTL only; the Gray-bus report has no
+  bad-input case for the offset itself (its self-test delays a Gray bit);
+  the timing models are scalar in pin slew and leave 1.7 ps of the 5 ps
+  read-back limit at SS; the phase simulation's bad inputs are written at
+  run time, not kept in `tests/cases/`.
 - The latency band: 2.9 to 18.5 ps at SS (1.9% of phases at most) and 3.7
   to 5.6 ps at FF on route-3, limited by the 16 ps step of the crossing's
   clock chain, the decision point's move between SS and FF, and the core
