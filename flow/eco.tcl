@@ -1,5 +1,14 @@
-# Timing ECO on the routed block: repair with extracted parasitics at both
-# corners, then reroute only the nets whose pins changed
+# ECO on the routed block, with extracted parasitics at both corners.
+#
+# Step 1 mends slew misses in place: the driver of each net whose slew is over
+# the limit less a margin takes the SLVT flavour of its own cell. The flavours
+# have the same outline and pins (they differ only in the threshold implant
+# layer), so no wire changes and nothing is routed again.
+# Step 2 runs only if a slew, setup or hold miss is left after step 1: the
+# resizer repairs, new and resized cells are legalized, and the block is routed
+# again from new guides with every signal wire destroyed. In the third full
+# pass, an incremental reroute of the changed nets alone stopped four times with
+# DRT-1231 (a pin without access point) on a pin of a cell that it had not touched.
 
 source flow/common.tcl
 read_db $build/6_3_detail_route.odb
@@ -10,89 +19,169 @@ set_propagated_clock [all_clocks]
 set_flow_rc
 set_flow_dont_use
 set reports $build/reports
+set db [ord::get_db]
 set block [ord::get_db_block]
 
 # Parasitics from the routed database, extracted in a session of their own
 foreach corner {ss ff} {
     read_spef -corner $corner $build/6_3_detail_route.spef
 }
-sta::redirect_file_begin $reports/eco_slack_before.txt
-report_tns -digits 1
-report_wns -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-sta::redirect_file_end
-puts [exec cat $reports/eco_slack_before.txt]
 
-# Placement of every instance before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+proc slack_report {file} {
+    sta::redirect_file_begin $file
+    report_tns -digits 1
+    report_wns -digits 1
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_check_types -max_slew -max_capacitance -violators -digits 1
+    sta::redirect_file_end
+    puts [exec cat $file]
 }
+slack_report $reports/eco_slack_before.txt
 
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-set_flow_dont_use
+# The slew limit is the libraries' default_max_transition (320 ps), which the
+# flow's SDC leaves as it is and sign-off reads too.
+set slew_limit 320.0
+set slew_margin_ps 32.0
 
-# Only new and resized cells move in legalization, each a site clear of its
-# neighbours, so that routed cells keep their pin access
-set held {}
-set placed_new {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-        continue
-    }
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    } else {
-        set cell [get_cells -quiet [$inst getName]]
-        if {[llength $cell]} {
-            lappend placed_new $cell
+# Pins whose slew at any corner is over the given limit. The limit is set on
+# the design for the report and put back to the libraries' value after it. A
+# report row reads: pin, limit, slew, slack, (VIOLATED).
+proc slew_violators {limit} {
+    global slew_limit
+    set_max_transition $limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 3
+    set text [sta::redirect_string_end]
+    set expected [sta::max_slew_violation_count]
+    set_max_transition $slew_limit [current_design]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[regexp {^\s*\S+\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+} $line]} {
+            puts "Error: unparsed slew report row: $line"
+            exit 1
         }
     }
-}
-if {[llength $placed_new]} {
-    set_placement_padding -instances $placed_new -left 1 -right 1
-}
-detailed_placement -max_displacement {1000 200}
-foreach inst $held {
-    $inst setPlacementStatus PLACED
+    if {[llength $pins] != $expected} {
+        puts "Error: the slew report lists [llength $pins] pins over $limit ps, the timer counts $expected"
+        exit 1
+    }
+    return $pins
 }
 
-# New, resized or moved cells lose the wires of their nets
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
+# The instance that drives a pin's net, or "" for a port or a macro
+proc net_driver {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+        return ""
     }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+        return ""
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        return [get_cells -of_objects $driver]
+    }
+    return ""
+}
+
+# The SLVT twin of a cell's master if it has the same outline, else ""
+proc slvt_twin {master} {
+    global db
+    set name [$master getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} {
+        return ""
+    }
+    set twin [$db findMaster ${stem}SL]
+    if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+        return ""
+    }
+    return $twin
+}
+
+# Step 1: flavour swaps, until no driver over the margin is left to swap
+set swapped {}
+for {set round 0} {$round < 3} {incr round} {
+    set count 0
+    foreach pin [slew_violators [expr {$slew_limit - $slew_margin_ps}]] {
+        set cell [net_driver $pin]
+        if {$cell eq ""} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        set twin [slvt_twin [$inst getMaster]]
+        if {$twin eq ""} {
+            continue
+        }
+        set from [[$inst getMaster] getName]
+        # One Liberty cell a corner has the name; the first links the instance
+        replace_cell $cell [lindex [get_lib_cells */[$twin getName]] 0]
+        if {[[$inst getMaster] getName] ne [$twin getName]} {
+            puts "Error: [$inst getName] kept $from"
+            exit 1
+        }
+        lappend swapped "[$inst getName] $from [$twin getName] (driving $pin)"
+        incr count
+    }
+    if {$count == 0} {
+        break
+    }
+}
+set file [open $reports/eco_swaps.txt w]
+puts $file "Drivers of nets over [expr {$slew_limit - $slew_margin_ps}] ps, swapped to their SLVT flavour: [llength $swapped]"
+foreach line $swapped {
+    puts $file $line
+}
+close $file
+puts [exec cat $reports/eco_swaps.txt]
+slack_report $reports/eco_slack_swapped.txt
+
+# Step 2, only for a miss that step 1 left
+set slew_left [llength [slew_violators $slew_limit]]
+set cap_left [sta::max_capacitance_violation_count]
+# The timer's own unit is the second
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts "ECO after flavour swaps: [llength $swapped] swaps, $slew_left slew misses, $cap_left capacitance misses, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
+
+if {$slew_left > 0 || $cap_left > 0 || $setup_slack < 0 || $hold_slack < 0} {
+    puts "ECO: a miss is left, so the resizer repairs and the block is routed again"
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+    unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+    set_flow_dont_use
+    detailed_placement -max_displacement {1000 200}
+    global_route -end_incremental
+
+    # Every signal wire goes, and the whole block is routed again, globally and
+    # in detail, so that pin access is found as in the first detailed route
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
         }
     }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    puts "ECO: $destroyed nets routed again"
+    global_route -congestion_report_file $reports/eco_congestion.rpt
+    set route_arguments [list -output_drc $reports/eco_violations.rpt -droute_end_iter 64 -verbose 1]
+    detailed_route {*}$route_arguments
+    for {set round 0} {$round < 3} {incr round} {
+        if {![check_antennas -report_file $reports/eco_antennas_$round.txt]} {
+            break
+        }
+        repair_antennas
+        detailed_route {*}$route_arguments
     }
-}
-puts "ECO: $changed cells changed, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-# With nothing changed the routing stands as it is
-if {$changed > 0} {
-    detailed_route -output_drc $reports/eco_violations.rpt -droute_end_iter 64 -verbose 1
+    check_antennas -report_file $reports/eco_antennas.txt
 }
 global_connect
 if {![design_is_routed]} {
