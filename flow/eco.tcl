@@ -87,6 +87,24 @@ proc net_driver {pin_name} {
     return ""
 }
 
+# The worst slew at the loads of the net that an instance drives
+proc load_slew {cell} {
+    set worst 0.0
+    foreach driver [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $driver]
+        if {![llength $net]} {
+            continue
+        }
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set slew [get_property $load slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+
 # The SLVT twin of a cell's master if it has the same outline, else ""
 proc slvt_twin {master} {
     global db
@@ -103,6 +121,8 @@ proc slvt_twin {master} {
 
 # Step 1: flavour swaps, until no driver over the margin is left to swap
 set swapped {}
+set kept {}
+set undone [dict create]
 for {set round 0} {$round < 3} {incr round} {
     set count 0
     foreach pin [slew_violators [expr {$slew_limit - $slew_margin_ps}]] {
@@ -111,18 +131,31 @@ for {set round 0} {$round < 3} {incr round} {
             continue
         }
         set inst [sta::sta_to_db_inst $cell]
+        if {[dict exists $undone [$inst getName]]} {
+            continue
+        }
         set twin [slvt_twin [$inst getMaster]]
         if {$twin eq ""} {
             continue
         }
         set from [[$inst getMaster] getName]
+        set slew_before [load_slew $cell]
         # One Liberty cell a corner has the name; the first links the instance
         replace_cell $cell [lindex [get_lib_cells */[$twin getName]] 0]
         if {[[$inst getMaster] getName] ne [$twin getName]} {
             puts "Error: [$inst getName] kept $from"
             exit 1
         }
-        lappend swapped "[$inst getName] $from [$twin getName] (driving $pin)"
+        set slew_after [load_slew $cell]
+
+        # A tie cell's SLVT flavour has the slower output slew: such a swap is undone
+        if {$slew_after >= $slew_before} {
+            replace_cell $cell [lindex [get_lib_cells */$from] 0]
+            dict set undone [$inst getName] 1
+            lappend kept [format "%s %s kept: %.1f ps with %s" [$inst getName] $from $slew_after [$twin getName]]
+            continue
+        }
+        lappend swapped [format "%s %s %s, %.1f to %.1f ps (driving %s)" [$inst getName] $from [$twin getName] $slew_before $slew_after $pin]
         incr count
     }
     if {$count == 0} {
@@ -132,6 +165,10 @@ for {set round 0} {$round < 3} {incr round} {
 set file [open $reports/eco_swaps.txt w]
 puts $file "Drivers of nets over [expr {$slew_limit - $slew_margin_ps}] ps, swapped to their SLVT flavour: [llength $swapped]"
 foreach line $swapped {
+    puts $file $line
+}
+puts $file "Swaps undone, since the slew did not fall: [llength $kept]"
+foreach line $kept {
     puts $file $line
 }
 close $file
