@@ -39,34 +39,20 @@ proc slack_report {file} {
 }
 slack_report $reports/eco_slack_before.txt
 
-# The slew limit is the libraries' default_max_transition (320 ps), which the
-# flow's SDC leaves as it is and sign-off reads too.
+# The libraries' default_max_transition is 320 ps for the standard cells. The
+# search below reads slews only and sets no limit, since a design-wide
+# set_max_transition would also bind the register files' pins, whose Liberty
+# limit the timer does not apply.
 set slew_limit 320.0
 set slew_margin_ps 32.0
 
-# Pins whose slew at any corner is over the given limit. The limit is set on
-# the design for the report and put back to the libraries' value after it. A
-# report row reads: pin, limit, slew, slack, (VIOLATED).
-proc slew_violators {limit} {
-    global slew_limit
-    set_max_transition $limit [current_design]
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -digits 3
-    set text [sta::redirect_string_end]
-    set expected [sta::max_slew_violation_count]
-    set_max_transition $slew_limit [current_design]
+# Input pins whose slew at either corner is over the threshold
+proc slew_pins {threshold} {
     set pins {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
-        } elseif {[regexp {^\s*\S+\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+} $line]} {
-            puts "Error: unparsed slew report row: $line"
-            exit 1
+    foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+        if {[get_property $pin slew_max] > $threshold} {
+            lappend pins [get_full_name $pin]
         }
-    }
-    if {[llength $pins] != $expected} {
-        puts "Error: the slew report lists [llength $pins] pins over $limit ps, the timer counts $expected"
-        exit 1
     }
     return $pins
 }
@@ -125,7 +111,7 @@ set kept {}
 set undone [dict create]
 for {set round 0} {$round < 3} {incr round} {
     set count 0
-    foreach pin [slew_violators [expr {$slew_limit - $slew_margin_ps}]] {
+    foreach pin [slew_pins [expr {$slew_limit - $slew_margin_ps}]] {
         set cell [net_driver $pin]
         if {$cell eq ""} {
             continue
@@ -176,7 +162,7 @@ puts [exec cat $reports/eco_swaps.txt]
 slack_report $reports/eco_slack_swapped.txt
 
 # Step 2, only for a miss that step 1 left
-set slew_left [llength [slew_violators $slew_limit]]
+set slew_left [sta::max_slew_violation_count]
 set cap_left [sta::max_capacitance_violation_count]
 # The timer's own unit is the second
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
