@@ -20,6 +20,24 @@ sta::redirect_file_begin $reports/final_area.txt
 report_design_area
 sta::redirect_file_end
 
+# The crossing clocking names its Gray-bit buffers and inverters like their
+# nets. Verilog readers refuse an instance and a wire of one name, so such
+# instances take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] eq "NULL"} {
+        continue
+    }
+    if {[$block findInst ${name}_cell] ne "NULL" || ![$inst rename ${name}_cell]} {
+        puts "Error: $name could not be renamed"
+        exit 1
+    }
+    incr renamed
+}
+puts "final: $renamed instances renamed away from their nets' names"
+
 write_stage 6_final
 write_def $build/6_final.def
 write_verilog $build/6_final.v
