@@ -90,3 +90,13 @@ something are beside this file. Cell area counts the macros, as
      - 0
      - -
      - route_3.rst
+   * - route-4
+     - 8889001
+     - GDS, SIGNOFF PASS (sign-off of record)
+     - +14.6
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 13,239
+     - route_4.rst

@@ -82,8 +82,8 @@ version of the report mixed late arrivals with midway references; the
 chains were chosen again after the fix.
 
 None of the three removes the band, so ``latency_band`` stays in
-``signoff/pending`` with the routed figures of route-3 (``runs/route_3.rst``),
-whose sign-off has not run yet. What limits it is
+``signoff/pending`` with the figures of route-4, the sign-off of record,
+which equal route-3's (``runs/route_4.rst``). What limits it is
 the chain's step, the corner spread and the core skew limit. On-chip
 variation moves each decision point over a window of about 80 ps at SS (the
 report's OCV columns), and no clock placement removes the flop's own setup
@@ -120,4 +120,5 @@ Attempt 3 after its repair at the tree stage::
     ff     lane2     57.1    159.4     -1.2      1.1    -30.4     19.5     -1.1      2.3    0.2%  FAIL
     ff     lane3     51.0    159.4      1.2      2.0    -27.7     19.8     -2.0      2.0    0.2%  FAIL
 
-The routed figures of route-3 are in ``runs/route_3.rst``.
+The routed figures of route-3 are in ``runs/route_3.rst``, and those of
+route-4, measured on its final database, in ``runs/route_4.rst``.

@@ -9,7 +9,7 @@ the counting core edge. We call that distance the decision offset O, which is
 the pointer flop's clock arrival about its lane's reference, plus launch and
 setup, less the first stage's clock arrival about the core reference. With
 O > 0, a lane edge that falls less than O before a core edge is seen one core
-cycle later, and with O < 0, a lane edge less than |O| after a core edge is
+cycle later, and with O < 0, a lane edge less than ``|O|`` after a core edge is
 seen one cycle earlier. The RTL has no delays, so its simulation decides
 exactly at the core edge and cannot show this band (specification, section
 Latency).
@@ -37,7 +37,7 @@ reset, then lets them align again. The draws cycle through a core reset
 (aligned by the first SYSREF after it), a reset of each lane alone through
 its clock valid, in random lane order, and a reset of all four lanes at once.
 Half of the phases are drawn uniformly over the period and half within
-|O| + 30 ps of the core edge. A phase exactly on the core edge or on the
+``|O|`` + 30 ps of the core edge. A phase exactly on the core edge or on the
 decision point is never drawn, because the simulation orders the events of
 one time step arbitrarily. After every draw a SYSREF must leave every lane
 where its alignment put it, with no drift or slip bit set.
@@ -166,11 +166,42 @@ and whose bands it reproduced. The self-test failed, as it must, on the RTL
 synchronizer, on a line with three fields, on a missing file, on a file
 without ``+corner`` and on an offset of 600 ps.
 
+With route-4's offsets
+----------------------
+
+The own checks run the phase simulation on the sign-off of record with the
+offsets that ``scripts/clock_report.sh`` measured on route-4's final
+database (commit ``8889001``), once with the highest and lowest offset of
+each lane's bits (late, early) and once at the edges of the on-chip
+variation window. The runs are in ``phase_simulation.txt`` of the views.
+Each passed, and each shows the band where the offset puts one:
+
+==========  ======  =======================  ============================================
+offsets     corner  offset per lane (ps)     draws out of 300 one cycle away, lanes 0-3
+==========  ======  =======================  ============================================
+late        SS      19, 3, 18, 14            38, 5, 34, 18 later
+early       SS      17, 2, 13, 12            28, 5, 24, 21 later
+late        FF      5, -3, 5, 6              11 later, 5 earlier, 10 and 13 later
+early       FF      5, -4, 3, 5              11 later, 6 earlier, 4 and 12 later
+OCV high    SS      46, 31, 47, 41           55, 44, 56, 44 later
+OCV low     SS      -30, -45, -34, -35       28, 39, 43, 42 earlier
+OCV high    FF      21, 13, 21, 21           37, 28, 40, 33 later
+OCV low     FF      -22, -30, -24, -22       35, 32, 28, 32 earlier
+==========  ======  =======================  ============================================
+
+The offsets are rounded to the picosecond. A draw one cycle away always lay
+between the counting core edge and the lane's offset, for example::
+
+    PHASE lane 3: offset 14 ps, 300 draws, latency 11 (282 draws) 12 (18 draws)
+    PHASE lane 3: latency 12 from -13 to -1 ps (18 draws), latency 11 at -15 and 1 ps
+
+Half of the draws fall within the offset plus 30 ps of the edge, so the
+counts above are far above the share of phases in the band (at most 1.9% at
+SS, from ``runs/route_4.rst``).
+
 What the run does not cover
 ---------------------------
 
-* The routed offsets. ``build/clock_report/offsets.txt`` did not exist at
-  the time of these runs, so the SS and FF runs are still to be made.
 * The bit skew within a lane. All three Gray bits take the lane's one offset,
   so the synchronized pointer never repeats or skips a step as it can when a
   phase lies between the early and late decision points.

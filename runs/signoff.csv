@@ -2,17 +2,17 @@ name,figure,value
 achillea_lin,bench_cycles,16659
 achillea_lin,bench_latency_cycles,11
 achillea_lin,bench_samples_per_cycle,4
-achillea_lin,cell_area_um2,9436.06
+achillea_lin,cell_area_um2,9436.67
 achillea_lin,core_area_um2,23217.2
 achillea_lin,die_area_um2,24631.1
 achillea_lin,excepted_endpoints,372
 achillea_lin,exceptions,8
-achillea_lin,hold_slack_ns,0.006356
+achillea_lin,hold_slack_ns,0.005075
 achillea_lin,latency_spread_cycles,0
 achillea_lin,max_delays_ns,1.6
 achillea_lin,period_ns,1
-achillea_lin,power_mw,84.2913
-achillea_lin,setup_slack_ns,0.015481
+achillea_lin,power_mw,84.3245
+achillea_lin,setup_slack_ns,0.014559
 achillea_lin,synth_cells,64172
 achillea_lin,timed_endpoints,35566
-achillea_lin,wire_length_um,496625
+achillea_lin,wire_length_um,496874
