@@ -1,23 +1,33 @@
-Achillea-LIN integration notes (draft)
-======================================
+Achillea-LIN integration notes
+==============================
 
 Achillea-LIN is delivered as a hard block, ``achillea_lin``, for one channel
 of the four-channel receiver. It takes the raw codes of the channel's four
 sub-ADC lanes on the south edge, sends four corrected 16-bit samples per
 ``core_clk`` cycle to the DDC on the north edge, and is configured over a
-pair of valid/ready packet streams on the west edge. Inside are 67,728 placed
+pair of valid/ready packet streams on the west edge. Inside are 67,727 placed
 cells and sixteen ``fakeregfile_64x64`` register files. The ports, registers
 and packet formats are in the interface document, the arithmetic and the
 unit timing in the specification. These notes give what the chip needs to
 place, connect and time the block.
 
-Every figure below comes from the route-2 ECO database (the sign-off database
-of the run record *Second full pass: the grid and hold margin*, section *The
-ECO*) unless another run is named. Timing figures come from flat timing of
-the routed netlist with its extracted SPEF, made while the views were
-checked (run record *Hand-off views and their read-back*). Figures that
-depend on the register files rest on their typical-only Liberty and are
-estimates.
+The block is signed off by run route-4, and every figure below comes from
+route-4 at commit ``8889001`` unless another run is named. Route-4 is one
+``make signoff`` from a fresh clone, continued in the same build as later
+commits changed the flow's last stages. Its stages up to detailed routing
+were built at ``4c6e2f2``, with the same inputs as route-3. Its ECO stage was
+built at ``472f380`` and swapped eight slew-limited drivers to the SLVT
+flavour of the same cell without rerouting. Its final stage, GDS, views,
+sign-off and own checks ran at ``8889001``. The sign-off log ends with this
+verdict::
+
+    SIGNOFF PASS achillea_lin: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks, run at the same commit, pass except the latency
+band, which stays open (see Latency). Timing figures are those of the sign-off
+command, or of the own checks, which time the routed netlist flat with the
+views' SPEF. Figures that depend on the register files rest on their
+typical-only Liberty and are estimates.
 
 Outline and pins
 ----------------
@@ -26,8 +36,10 @@ The die is 219.294 x 112.320 um, with the core 2.16 um inside it. Signal
 pins are 0.024 um wide and sit on the die edge, on M5 along the north and
 south edges and on M4 along the west edge. The east edge has no pins. The
 block uses every layer from M1 to M9 (signals up to M7, its grid on M8 and
-M9), and the LEF abstract blocks all of them over the whole outline, so the
-chip routes around the block and not over it.
+M9). The LEF abstract obstructs all of them from x = 0 to 217.134 um over the
+full height, which is the whole outline except the 2.16 um margin along the
+east edge. That margin holds none of the block's wires. The chip routes
+around the block and not over it.
 
 =====  =====  ====  ========================================================  =======================================================
 edge   layer  pins  ports                                                     position along the edge (um from the south-west corner)
@@ -50,8 +62,9 @@ west   M4     87    ``scan_out[7:0]``, ``scan_in[7:0]``                       y 
 =====  =====  ====  ========================================================  =======================================================
 
 Each lane's clock pin sits in the middle of its 18 code pins. Within a bus
-the bits are in order, bit 0 nearest the south-west corner. The exact pin
-shapes are in the LEF abstract.
+the bits are in order, bit 0 nearest the south-west corner. The positions
+were read from route-4's abstract and have not moved since route-2, because
+the floorplan is the same. The exact pin shapes are in the LEF abstract.
 
 The supply pins are ten ``VDD`` and ten ``VSS`` straps on M9, 1.6 um wide and
 running the full height of the core (y 2.15 to 110.17 um). ``VSS`` straps
@@ -68,33 +81,44 @@ its data. Every register uses the rising edge. The block's trees are built
 and balanced inside it, so the chip only has to deliver each clock to its
 pin.
 
-The table gives the clock arrival at the block's registers after the edge,
-midway between each register's early and late arrival as the sign-off takes
-it, over the registers of that clock (register files not included). The
-earliest, mean and latest arrivals include a ``BUFx2_ASAP7_75t_R`` driving
-the clock pin, as the sign-off SDC assumes for every input, and their mean
-is the reference of every port budget below. The mean from the pin leaves
-out that driver's delay but keeps its slew, as the timing models do.
+The table gives the clock arrival at the block's registers after the edge.
+The mean is taken over the registers of each clock (register files not
+included), each register's arrival taken midway between its early and late
+arrival as the sign-off takes it. It includes a ``BUFx2_ASAP7_75t_R`` driving
+the clock pin, as the sign-off SDC assumes for every input, and it is the
+reference of every port budget below. The mean from the pin leaves out that
+driver's delay but keeps its slew, as the timing models do. The late
+arrivals are the earliest and latest over the clock's flops and register-file
+clock pins, with the driver. They include the crossing flops that the
+clock-tree stage puts early or late on purpose (specification, Latency), so
+they span more than the registers that face the pins.
 
-=============  =========  ===================  =============  ===================  =============
-clock          registers  SS (ps): earliest,   SS: mean from  FF (ps): earliest,   FF: mean from
-                          mean, latest         the pin        mean, latest         the pin
-=============  =========  ===================  =============  ===================  =============
-``core_clk``   7,639      198.2, 215.8, 232.6  191.9          121.9, 135.5, 149.3  125.7
-``lane0_clk``  151        65.7, 70.4, 74.1     56.7           39.1, 43.6, 47.3     37.4
-``lane1_clk``  151        85.8, 87.4, 90.1     71.6           52.5, 53.9, 56.2     46.8
-``lane2_clk``  151        68.8, 72.1, 74.8     57.3           41.5, 44.0, 46.7     37.5
-``lane3_clk``  151        77.4, 78.5, 81.2     67.6           48.3, 49.4, 51.8     44.1
-=============  =========  ===================  =============  ===================  =============
+=============  =========  ==========  ===========  ==============  ==========  ===========  ==============
+clock          registers  SS mean     SS mean      SS late         FF mean     FF mean      FF late
+                          (ps)        from the     arrivals (ps)   (ps)        from the     arrivals (ps)
+                                      pin (ps)                                 pin (ps)
+=============  =========  ==========  ===========  ==============  ==========  ===========  ==============
+``core_clk``   7,639      215.3       190.9        212.4 to 268.2  135.0       124.9        129.9 to 166.4
+``lane0_clk``  151        76.9        57.7         46.2 to 88.7    46.4        37.7         24.2 to 54.5
+``lane1_clk``  151        85.3        71.5         45.8 to 97.4    53.2        47.0         26.7 to 61.5
+``lane2_clk``  151        80.4        59.8         49.6 to 91.8    48.0        39.2         26.3 to 55.6
+``lane3_clk``  151        80.0        69.1         42.4 to 92.3    50.9        45.6         26.0 to 59.6
+=============  =========  ==========  ===========  ==============  ==========  ===========  ==============
+
+The means are the sign-off's, the means from the pin were printed by the
+views flow, and the late arrivals come from the own checks' clock report.
+Route-4 gives no earliest and latest midway arrival per clock.
 
 At the chip the block's clock arrives through the chip's own tree, so the
 block's registers see the chip's arrival at the pin plus the mean from the
-pin. The block was signed with 30 ps of setup and 10 ps of hold uncertainty
-on every clock.
+pin. The block is timed with 30 ps of setup and 10 ps of hold uncertainty
+on every clock. On route-4 the sign-off's worst setup slack is +14.6 ps at SS
+in mode ``func``, inside the statistics engine, and +510.7 ps in mode
+``shift``. The worst hold slack is +5.1 ps at FF in both modes.
 
 The timing models were written with each clock pin driven at the slew that
-the sign-off driver gives it (65 ps rising on ``core_clk`` and 31 to 43 ps on
-the lane clocks at SS, 30 and 15 to 20 ps at FF). The models do not follow
+the sign-off driver gives it (66 ps rising on ``core_clk`` and 30 to 56 ps on
+the lane clocks at SS, 30 and 15 to 27 ps at FF). The models do not follow
 the slew at the pin, so a clock edge much slower than that at the chip adds
 delay that no view shows.
 
@@ -105,8 +129,8 @@ Each budget counts from the mean clock arrival of its clock, not from the
 clock pin. An input budget of 450 ps means that the data may change up to
 450 ps after the clock edge has reached the block's registers on average, and
 a minimum of 0 means that it must not change before then. For example, at SS
-``lane0_code`` may change only between 56.7 and 56.7 + 450 = 506.7 ps after
-each ``lane0_clk`` edge reaches the pin (70.4 and 520.4 ps counted from the
+``lane0_code`` may change only between 57.7 and 57.7 + 450 = 507.7 ps after
+each ``lane0_clk`` edge reaches the pin (76.9 and 526.9 ps counted from the
 input of the sign-off driver). An output budget of 650 ps leaves the chip
 650 ps from the pin to its capturing flop, setup included, before the next
 mean arrival, and the output does not change before the mean arrival.
@@ -133,6 +157,10 @@ synchronized inside the block. The block bounds each of them with a 1.0 ns
 do the same. The timing model still carries a setup value from each of them
 to its first synchronizer stage, which the chip can leave out. Bits 27 to 21
 of ``pkt_in_data`` are never read and have no arcs.
+
+The port with the least margin is ``pkt_in_data``. Its bit 13 holds by only
++5.1 ps at FF into the packet unit's word register (route-4 sign-off), so the
+chip must keep the zero minimum on that bus.
 
 Reset and clock-valid sequence
 ------------------------------
@@ -195,46 +223,55 @@ Latency
 
 A sample leaves the block 11 core cycles after the lane clock edge that
 captured its code, plus the lane's frame delay (0 or 1), and the latency is
-the same after every reset and every SYSREF. The bench measured 11 cycles in
-every run, with a spread of 0 (route-2). The limit in the specification is
-17.
+the same after every reset and every SYSREF. The sign-off bench of route-4
+measured 11 cycles in every run, with a spread of 0. The limit in the
+specification is 17.
 
 The count holds for every lane phase except a band next to a core edge,
 where the core takes a lane's write pointer step one cycle later than the
 count says (specification, Latency). The clock-tree stage places the
-decision point close to the counting edge, and on the detailed-route
-database of run route-3 the band is 18.5, 2.9, 18.4 and 13.7 ps before a core
-edge at SS for lanes 0 to 3 (at most 1.9% of phases) and 5.4, 3.7, 5.3 and
-5.6 ps at FF (lane 1 after the edge at FF, where it comes out one cycle
-earlier). On-chip variation moves each decision point over about 80 ps at
-SS. A lane whose phase sits in its band can come out one cycle away from
-the others after an alignment, and a lane whose phase drifts across its
-decision point is reported by the next SYSREF as ``drift`` in ``STICKY``
-with its stream unbroken. The chip should read ``STICKY`` after each SYSREF
-and set ``FRAME`` from the lanes' phases as above. These figures are not yet
-from a signed database.
+decision point close to the counting edge. On route-4 the band is 18.5, 2.9,
+18.4 and 13.7 ps before a core edge at SS for lanes 0 to 3 (at most 1.9% of
+phases) and 5.4, 3.7, 5.3 and 5.6 ps at FF. At FF the band of lane 1 lies
+after the edge, where the lane comes out one cycle earlier. On-chip
+variation moves the decision points of a lane over 76 to 81 ps at SS. The
+Gray pointer bits reach their first synchronizer stage at most 69.0 ps after
+their launch at SS (39.4 ps at FF), with a bit skew of at most 5.6 ps,
+against limits of 600 and 150 ps.
+
+The phase simulation with route-4's offsets passes. At SS a lane comes out
+in 12 cycles only for phases inside its band, and at FF lane 1 comes out in
+10 cycles for phases up to 3 ps after a core edge. A lane whose phase sits in
+its band can come out one cycle away from the others after an alignment, and
+a lane whose phase drifts across its decision point is reported by the next
+SYSREF as ``drift`` in ``STICKY`` with its stream unbroken. The chip should
+read ``STICKY`` after each SYSREF and set ``FRAME`` from the lanes' phases as
+above. The band stays an open item of the project.
 
 Power and supply drop
 ---------------------
 
 The block has one supply, ``VDD`` with its return ``VSS``. On the sustained
-workload (the bench's workload test) at TT (0.7 V, 25 C) it draws 84.3 mW,
-of which the sixteen register files take 55.8 mW, so about 120 mA flow in
-``VDD`` and out of ``VSS``. The register files are counted with their
-typical-only Liberty power plus 2 mW each, so these figures are estimates.
+workload (the bench's workload test) at TT (0.7 V, 25 C) route-4 draws
+84.32 mW, of which the sixteen register files take 55.83 mW, so about
+120 mA flow in ``VDD`` and out of ``VSS``. The register files are counted
+with their typical-only Liberty power plus 2 mW each, so the power and the
+drop are estimates. The switching activity comes from a simulation without
+cell delays, which leaves glitch power out.
 
 ====  ===========================  ======================  =============
 rail  power or current (estimate)  static drop (estimate)  drop at 0.7 V
 ====  ===========================  ======================  =============
-VDD   84.3 mW, about 120 mA        2.13%                   14.9 mV
+VDD   84.32 mW, about 120 mA       2.13%                   14.9 mV
 VSS   the same current returned    2.33%                   16.3 mV
 ====  ===========================  ======================  =============
 
-The sign-off computed the drop with the block's grid fed along its M9
-straps, since its configuration names no bumps. The chip's grid and bumps
-add their own drop on top of this, and the specification holds the block to
-3% per rail. Leakage at SS is several times that at TT and is not in these
-figures.
+The sign-off computed the drop with the block's grid fed along its ten M9
+straps per rail, since its configuration names no bumps. On both rails the
+worst point is at the register file ``u_cal.u_accum.u_ram_l1_f3`` near the
+north-east corner (x 212.9, y 96.0 um). The chip's grid and bumps add their
+own drop on top of this, and the specification holds the block to 3% per
+rail. Leakage at SS is several times that at TT and is not in these figures.
 
 Scan and shift mode
 -------------------
@@ -265,26 +302,31 @@ In shift mode ``scan_en`` is high and every clock runs at 100 MHz.
 ``scan_en`` also drives the test enable of every clock gate, so the gated
 registers shift too, and it must settle within 4.0 ns of a shift edge.
 Capture runs with ``scan_en`` low at the functional clocks. The chain lengths
-come from the stitching of route-2, and a shift simulation passed through
-every chain of the route-2 database before its ECO, which changed no scan
-net.
+come from the stitching of route-4 and are the same as route-2's. The own
+checks' shift simulation passes on route-4's final database. It shifts
+12,593 cycles through all twelve chains (8,243 flops), and every chain
+returns its expected length with no unknown or misplaced bit.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the signed database into the
-build's ``views`` folder. Each corner takes three OpenROAD sessions: one
-extracts the parasitics and measures the slew that the sign-off drivers give
-each input pin, and one writes the models of each mode. A session holds one
-corner only, because with two corners loaded the fast model takes the slow
-corner's clock-to-output.
+``make views`` writes the hand-off views of the routed database into the
+build's ``views`` folder, and ``make signoff`` adds the Gray-bus report and
+the phase simulation from the own checks. The views of route-4 were written
+this way. Each corner takes three OpenROAD sessions. One extracts the
+parasitics and measures the slew that the sign-off drivers give each input
+pin, and one writes the models of each mode. A session holds one corner
+only, because with two corners loaded the fast model takes the slow corner's
+clock-to-output.
 
 ====================================  =======================================================================
 view                                  how it is made
 ====================================  =======================================================================
 ``achillea_lin.lef``                  ``write_abstract_lef -bloat_occupied_layers``
 ``achillea_lin.gds``                  the flow's GDS, copied
-``achillea_lin.v``                    ``write_verilog`` of the routed block, fill and decap cells included
+``achillea_lin.v``                    ``write_verilog`` of the routed block, fill and decap cells included.
+                                      The final stage renames the 16 crossing-clocking instances whose
+                                      names equalled their nets' names by adding ``_cell``.
 ``achillea_lin_SS.spef``,             OpenRCX with the platform's rules. The rules have one model, so
 ``achillea_lin_FF.spef``              both files hold the same values.
 ``achillea_lin_MODE_CORNER.lib``      ``write_timing_model`` in mode ``func`` or ``shift`` at SS or FF, then
@@ -293,38 +335,53 @@ view                                  how it is made
                                       earliest path
 ``achillea_lin_func.sdc``,            ``write_sdc`` of each mode's sign-off SDC as read at SS, with each port
 ``achillea_lin_shift.sdc``            budget's reference register written out
+``gray_bus_report.txt``               the own checks' clock report, copied. It gives skew and insertion delay,
+                                      the port registers' spread, the Gray launch and bit skew and the
+                                      latency band, at SS and FF.
+``phase_simulation.txt``              the phase simulation, copied. It runs as RTL and with the measured
+                                      offsets, nominal and at the edges of the variation window.
 ====================================  =======================================================================
 
 The Liberty models are the views to time the block with. Read the late model
 with ``read_liberty -max`` and the early one with ``read_liberty -min`` at the
 same corner. Read alone, the late model also serves the early analysis and
 then gives an output launched from several registers its latest
-clock-to-output, up to 115 ps too late at SS on ``pkt_in_ready``, which hides
-hold misses at the receiver. The models were written without the sign-off
-SDC's port drivers, because ``write_timing_model`` counts a driver into every
-arc and the chip counts its own driver again, and with the inputs at the
-slews those drivers give. ``write_timing_model`` leaves out the derates, so
-each input's setup and hold values were replaced by those of the derated
-paths: they carry the block's own 5% OCV and must not be derated again. The
-clock-to-output tables are without derates, and the chip derates them as the
-delay of any cell (5% early and late).
+clock-to-output, which hides hold misses at the receiver. On route-4 the
+earliest clock-to-output of ``pkt_in_ready`` at SS is 481.3 ps and its latest
+662.7 ps. The models were written without the sign-off SDC's port drivers,
+because ``write_timing_model`` counts a driver into every arc and the chip
+counts its own driver again, and with the inputs at the slews those drivers
+give. ``write_timing_model`` leaves out the derates, so each input's setup
+and hold values were replaced by those of the derated paths. They carry the
+block's own 5% OCV and must not be derated again. The clock-to-output tables
+are without derates, and the chip derates them as the delay of any cell (5%
+early and late).
 
 Read back as the only instance of an empty top, with the chip's driver taken
-to be the sign-off's, the models agree with flat timing of the routed netlist
-within 3.3 ps on every port at SS and 2.5 ps at FF, in both modes. The
-remaining difference is the clock pin's net, which the top times as a driver
-into the model's pin capacitance and the model as a wire from an ideal ramp.
+to be the sign-off's, the route-4 models agree with flat timing of the routed
+netlist within 3.7 ps on every port at SS (``lane2_code`` setup) and 2.3 ps at
+FF, in both modes. A difference over 5 ps fails the read-back. As on
+route-2, the remaining difference is the clock pin's net, which the top times
+as a driver into the model's pin capacitance and the model as a wire from an
+ideal ramp.
 
-What is not signed off
-----------------------
+Open items and limits
+---------------------
 
-* The design as a whole: the clean-checkout ``make signoff`` that would make
-  the route-2 ECO result the sign-off of record has not been run end to end.
-* The latency band above, which stays an open item.
-* The sign-off DRC ran on 53 of the die's 264 windows; a full-die run was not
-  made.
-* The views: the sign-off does not read them. Their only check is the
-  read-back against flat timing, at SS and FF, and no TT views were made.
+The following items are open or were not checked on route-4.
+
+* The latency band above stays an open item in ``signoff/pending``, so the
+  own checks report it as open.
+* The equivalence and RTL comparisons ran with ``scan_en`` low only and do
+  not compare the scan outputs. The scan paths rest on the shift simulation.
+* The sign-off DRC ran on 53 of the die's 264 windows, and a full-die run was
+  not made. Its 33,003 markers lie in 16 rules that the kit's stock blocks
+  also break, and these were not judged.
+* The kit has no LVS deck and no antenna rules. The sign-off traced the
+  GDS's metal and vias to the cells' pins without extracting devices, took
+  the register files as their LEF pins, and made no antenna check.
+* The views are not read by the sign-off. Their only check is the read-back
+  against flat timing, at SS and FF, and no TT views were made.
 * The register files' power, their share of the drop and their timing rest on
   a typical-only model.
 * The early model's tables are the late tables moved by the difference found
