@@ -13,42 +13,39 @@ clocks.
 
 ![Layout](doc/layout.png)
 
-The routed block of run route-2 with its ECO (`make picture` on its GDS):
-standard-cell density coloured by unit, and the sixteen register files in two rows at the
-north and south edges of the east half, with routing channels between the
-pairs. The lane receivers sit along the south edge by the ADC pins, the
-correction pipelines fill the west half below the DDC pins on the north
-edge, and the statistics engine and packet unit run between the register
-file rows. Routing and the M8 and M9 straps are left out.
+The routed block of run route-4, the sign-off of record (`make picture` on
+its GDS): standard-cell density coloured by unit, and the sixteen register
+files in two rows at the north and south edges of the east half, with
+routing channels between the pairs. The lane receivers sit along the south
+edge by the ADC pins, the correction pipelines fill the west half below the
+DDC pins on the north edge, and the statistics engine and packet unit run
+between the register file rows. Routing and the M8 and M9 straps are left out.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made.
+Release 1.0 is made, and it is **not signed off as a whole**: the sign-off
+command passes, and one target of the specification that the command does
+not measure, the same latency at every lane phase, stays open.
 
-The last full sign-off is that of route-2 with its ECO stage (flow of
-`ff1e0c1`): **SIGNOFF PASS**, 28 checks passed, run in a clone of `67cf11c`
-where the lock check did not apply (`runs/route_2.rst`). It is not the
-sign-off of record, because it did not come from one `make signoff` on a
-clean checkout.
-
-The run meant to be the sign-off of record, route-3 (`runs/route_3.rst`), is
-`make signoff` from a fresh clone with an empty `build/`. It built the block
-from synthesis through detailed routing with the new crossing clocking:
-0 routing violations, setup +14.6 ps at SS and hold +8.9 ps at FF on the
-flow's extraction. Its ECO stage, which mends two pins over the slew limit,
-stopped four times in the reroute with DRT-1231 (a pin without an access
-point) on one scan-enable pin, through three different fixes of the ECO
-stage, so route-3 has no sign-off verdict.
-
-The latency band (design review R1) is narrowed from 144 to 157 ps at SS to
-2.9 to 18.5 ps (3.7 to 5.6 ps at FF) on route-3 by clocking the Gray pointer
-crossings onto the latency count (`runs/latency_band.rst`). It is not gone,
-and it stays in `signoff/pending`.
-
-CI (`bash .ci/run`, which runs `make ci`) passed from a clean clone with an
-empty HOME at commit `44670c7` in 33 minutes on 4 threads, with the function
-checks beside the flow; later commits change the flow after stitching, the
-views, the sign-off target, scripts and documents.
+- **Sign-off of record**: run route-4 (`runs/route_4.rst`), one
+  `make signoff` from a fresh clone with an empty `build/`, continued by
+  later commits as fixes landed. Its stages up to detailed routing ran at
+  `4c6e2f2`, the ECO stage at `472f380`, and the final stage, GDS, views,
+  sign-off and own checks at `8889001`. The sign-off command, with the
+  locked limits applying and `--record`, ended with
+  `SIGNOFF PASS achillea_lin: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
+  Every own check passed except `latency_band`, which `signoff/pending`
+  lists.
+- **Release 1.0**: see the section below for its commit and the verdict of
+  `signoff run signoff/achillea_lin.toml --release`.
+- **Open**: the latency band. A lane whose clock edge falls up to 18.5 ps
+  before a core edge at SS (at most 1.9% of phases, 5.6 ps and 0.6% at FF)
+  comes out one core cycle later. Three attempts narrowed it from 144 to
+  157 ps to this (`runs/latency_band.rst`).
+- **CI** (`bash .ci/run`, which runs `make ci`) passed from a clean clone
+  with an empty HOME at `c061a47` in 39 minutes on 4 threads, beside
+  route-4's detailed routing. The commits after it change the ECO and final
+  stages and documents, which `make ci` does not run.
 
 **RTL freeze**: the RTL of commit `da9cd2d` is frozen; every routed run is
 built from it. An RTL change needs a reason from a report, a review or a
@@ -58,71 +55,82 @@ estimates.
 
 ## Targets and results
 
-Each figure names its run; every run is built from the RTL of `da9cd2d`.
-route-2 ECO (flow of `ff1e0c1`, final stage, GDS and sign-off in a clone of
-`67cf11c`) is the last database that went through the whole sign-off, and
-the own checks pass on it with the latency band open. route-3 (flow of
-`8bf3af5`; its stages up to detailed routing unchanged since `e389952`)
-carries the present flow as far as detailed routing. The runs are recorded
-in `runs/route_2.rst` and `runs/route_3.rst`.
+Every figure below is from route-4 (`runs/route_4.rst`, `runs/signoff.csv`)
+unless the row names another run. The sign-off figures are the command's,
+with its own extraction; the others are from the own checks on the final
+database with the views' SPEF.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clock | 1.0 GHz core and lane clocks, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup +15.5 ps at SS, sign-off, both modes; route-3 +14.6 ps on the flow's extraction before its ECO | route-2 ECO; route-3 |
-| hold | met at every corner | +6.0 ps at FF, sign-off; route-3 +8.9 ps | route-2 ECO; route-3 |
-| slew | Liberty's 320 ps | worst 284 ps at SS after the ECO; route-3 has two pins at 327.7 and 327.5 ps before its ECO | route-2 ECO; route-3 |
-| throughput | 4 samples per core cycle | 4.0 (`bench_samples_per_cycle`), also on the final netlist | route-2 ECO |
-| latency | at most 17 core cycles, the same at every lane phase, reset and SYSREF | 11 cycles in every bench run; a band of 2.9 to 18.5 ps before a core edge at SS (3.7 to 5.6 ps at FF) where a lane comes out one cycle later, open | route-3 |
-| outline | about 2:1, long edges north and south, 52%; die at most 25,000 um2 | 219.3 x 112.3 um die (24,631 um2), 215.0 x 108.0 um core, 51.9% at floorplan, 57.0% routed | route-2 ECO |
-| size | about 48,000 placed cells, the plan's estimate; corrected to the frozen RTL | 64,172 at synthesis, 67,728 placed and routed; the correction pipelines (about 7,800 cells each against 5,500), the statistics engine (9,400 against 6,000) and the solver (13,500 against 5,000) exceed the estimate | route-2 ECO |
-| SLVT | at most 32% of cells | 5.1% (`scripts/design_stats.tcl`) | route-2 ECO |
-| layers | signals M1 to M7, M8 and M9 power | signals to M7, grid M1, M2, M5 to M9, supply pins on M9 | route-2 ECO |
-| skew, insertion | 80 ps, 350 ps in every domain | `core_clk` 212 to 268 ps at SS (skew 56 ps), 130 to 166 ps at FF; lanes 42 to 97 ps, skew at most 52 ps | route-3 |
-| port registers | within 30 ps of their clock's mean | within 12.3 ps in `core_clk`, 5.6 ps in the lanes | route-3 |
-| Gray pointers | bit skew 150 ps, launch to first stage 600 ps | launch at most 69 ps at SS and 39 ps at FF, bit skew at most 5.6 ps | route-3 |
-| IR drop | 3% per rail, macros at 2 mW each | 2.13% VDD, 2.33% VSS (estimate) | route-2 ECO |
-| power | from the sustained workload | 84.3 mW at TT, of which the register files 55.8 mW (66%, estimate) | route-2 ECO |
-| scan | twelve chains, no chain across domains | 8 x about 953 in `core_clk`, 4 x 151 in the lanes; shift simulation passes on every chain | route-2 ECO |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 27 of 30 and 20 of 20 | route-2 ECO |
-| views | timing models agree with flat timing | every port within 3.3 ps at SS and 2.5 ps at FF, both modes (`scripts/view_compare.sh`) | route-2 ECO |
+| clock | 1.0 GHz core and lane clocks, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup +14.6 ps at SS in func (the statistics engine's cube product, 26 cells), +510.7 ps in shift | route-4 |
+| hold | met at every corner | +5.1 ps at FF (`pkt_in_data[13]` into the packet unit) | route-4 |
+| slew, capacitance | Liberty's 320 ps and pin limits | worst 303.2 ps at FF after eight flavour swaps in the ECO; 9.8 fF of 23.0 | route-4 |
+| throughput | 4 samples per core cycle | 4.0 (`bench_samples_per_cycle`), also on the final netlist | route-4 |
+| latency | at most 17 core cycles, the same at every lane phase, reset and SYSREF | 11 cycles in every bench run; a band of 2.9 to 18.5 ps before a core edge at SS (3.7 to 5.6 ps at FF) where a lane comes out one cycle later, **open** | route-4 |
+| outline | about 2:1, long edges north and south, 52%; die at most 25,000 um2 | 219.3 x 112.3 um die (24,631 um2), 215.0 x 108.0 um core, 51.9% at floorplan, 57.0% routed | route-4 |
+| size | about 48,000 placed cells, the plan's estimate; corrected to the frozen RTL | 64,172 at synthesis, 67,727 placed and routed; the correction pipelines (about 7,800 cells each against 5,500), the statistics engine (9,400 against 6,000) and the solver (13,500 against 5,000) exceed the estimate | route-4 |
+| SLVT | at most 32% of cells | 5.2% (`scripts/design_stats.tcl`) | route-4 |
+| layers | signals M1 to M7, M8 and M9 power | signals to M7, grid M1, M2, M5 to M9, supply pins on M9 | route-4 |
+| skew, insertion | 80 ps, 350 ps in every domain | `core_clk` 212 to 268 ps at SS (skew 56 ps), 130 to 166 ps at FF; lanes 42 to 97 ps, skew at most 52 ps | route-4 |
+| port registers | within 30 ps of their clock's mean | within 12.3 ps in `core_clk`, 5.6 ps in the lanes | route-4 |
+| Gray pointers | bit skew 150 ps, launch to first stage 600 ps | launch at most 69 ps at SS and 39 ps at FF, bit skew at most 5.6 ps | route-4 |
+| IR drop | 3% per rail, macros at 2 mW each | 2.13% VDD, 2.33% VSS (estimate) | route-4 |
+| power | from the sustained workload | 84.3 mW at TT, of which the register files 55.8 mW (66%, estimate) | route-4 |
+| DRC, LVS | no class of error beyond a stock block's | clean; LVS traces the GDS's metal to the cells' pins, since the kit has no LVS deck | route-4 |
+| scan | twelve chains, no chain across domains | 8 x about 953 in `core_clk`, 4 x 151 in the lanes; shift simulation passes on every chain | route-4 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 90% (27 of 30) and 100% (20 of 20) | route-4 |
+| views | timing models agree with flat timing | every port within 3.7 ps at SS and 2.3 ps at FF, both modes (`scripts/view_compare.sh`) | route-4 |
 | calibration | converges without dither | rms error 25 to 2.4 LSB on the synthetic sub-ADC (model) | `model/synthetic_adc.py --width 10` |
+
+## Release 1.0
+
+Release 1.0 is the commit whose message begins "Release 1.0" (tag `v1.0`
+in the repository where it was made). Its design and flow inputs are those
+of `8889001`, on which route-4's clean-checkout `make signoff` ran; it adds
+route-4's record (`runs/signoff.csv`, `runs/route_4.rst`), the pending list
+with route-4's figures, the layout picture and the documents. The verdict of
+`signoff run signoff/achillea_lin.toml --release` on it follows in the next
+commit.
+
+1.0 is not signed off as a whole. Open at release:
+
+| item | best figure | cause |
+|---|---|---|
+| latency at every lane phase (`latency_band`, own check) | band of 18.5 ps at SS (1.9% of phases) and 5.6 ps at FF, route-4 | the 16 ps step of the crossing's clock chain, the decision point's move between SS and FF, and the core skew limit (`runs/latency_band.rst`) |
 
 ## Open items
 
-- No sign-off of record: route-3's ECO reroute stopped four times with
-  DRT-1231 on one scan-enable pin, and its cause is not found yet
-  (`runs/route_3.rst`). Release 1.0, the views from a signed
-  database, its Gray-bus report and phase simulation, and
-  `signoff run --release` wait for it.
-- Not yet run on a database of record: the worst-path lists (run on route-2
-  ECO only), the view read-back, the phase simulation with routed offsets
-  and the sign-off of the crossing clocking's route-3 database.
+- The latency band, open and listed in `signoff/pending`: 2.9 to 18.5 ps
+  at SS (1.9% of phases at most) and 3.7 to 5.6 ps at FF on route-4,
+  limited by the 16 ps step of the crossing's clock chain, the decision
+  point's move between SS and FF, and the core skew limit; on-chip
+  variation moves the decision point over about 80 ps. The phase
+  simulation with route-4's offsets shows it (`runs/phase_simulation.rst`).
 - Known weaknesses of the own checks: the phase simulation gives one offset
   to all three Gray bits of a lane and models no metastability; the
   register-file clock check takes each lane's access edges from the bench's
   own bookkeeping and runs on the RTL only; the Gray-bus report has no
   bad-input case for the offset itself (its self-test delays a Gray bit);
-  the timing models are scalar in pin slew and leave 1.7 ps of the 5 ps
+  the timing models are scalar in pin slew and leave 1.3 ps of the 5 ps
   read-back limit at SS; the phase simulation's bad inputs are written at
   run time, not kept in `tests/cases/`.
-- The latency band: 2.9 to 18.5 ps at SS (1.9% of phases at most) and 3.7
-  to 5.6 ps at FF on route-3, limited by the 16 ps step of the crossing's
-  clock chain, the decision point's move between SS and FF, and the core
-  skew limit; on-chip variation moves the decision point over about 80 ps.
-  Listed in `signoff/pending`.
 - The register-file clock check runs in a bench of its own, because the
   sign-off bench may not reach inside the design; the sign-off mutant check
   still counts the clock-gate test-enable survivor (`runs/mutants.rst`).
-- CI takes about 33 minutes against an aim of 20; global placement alone
-  takes 16 to 18.
+- CI takes about 33 to 39 minutes against an aim of 20; global placement
+  alone takes 15 to 18.
 - The sign-off DRC deck ran on 53 of the die's 264 windows, as it draws
-  them; a full-die run was not made.
+  them; a full-die run was not made. Gate-level simulation and equivalence
+  compare with `scan_en` low only.
 - Mutant survivors: a clock-gate test-enable inversion that changes only
   power, the sign of T2 where it cannot matter, and a partial-product bit
   that never reaches the kept bits; `runs/mutants.rst` gives the argument
   for each.
 - The hand-off timing models need their `_min` twins at the chip for hold
   on outputs launched from several registers (`runs/views.rst`).
+- The tree stage names 16 crossing-clocking cells like their nets, and the
+  final stage renames them (suffix `_cell`); the names are fixed at the
+  final stage, not at their source, so that route-4's earlier stages stand.
 - Comparator offsets of the first stage are not calibrated out (an
   assumption of the solver, stated in the specification).
 - Flat timing across a hierarchy does not apply: the block is flat.
@@ -130,10 +138,8 @@ in `runs/route_2.rst` and `runs/route_3.rst`.
 ## Hand-off
 
 `make signoff` builds everything below from the committed files into
-`build/achillea_lin/views`, and `doc/integration.rst` (a draft, with the
-figures of route-2 ECO) tells the chip team how to use it. No view has yet
-been built from a database of record; the views flow and its read-back were
-run on the route-2 ECO database.
+`build/achillea_lin/views`, and `doc/integration.rst` tells the chip team
+how to use it, with route-4's figures.
 
 | file | content | made by |
 |---|---|---|
@@ -143,12 +149,14 @@ run on the route-2 ECO database.
 | `achillea_lin_SS.spef`, `achillea_lin_FF.spef` | extracted parasitics | `flow/views.tcl`, one session a corner |
 | `achillea_lin_MODE_CORNER.lib`, `..._min.lib` | late and early timing models of modes `func` and `shift` at SS and FF | `flow/views.tcl`, one session a corner and mode |
 | `achillea_lin_func.sdc`, `achillea_lin_shift.sdc` | constraints of both modes | `flow/views.tcl` |
-| `gray_bus_report.txt` | Gray-bus report: launch, bit skew and latency band per lane at SS and FF | `scripts/clock_report.sh` |
-| `phase_simulation.txt` | latency of every lane over randomized lane phases, as RTL and with the measured offsets | `tb/phase/run.sh` |
+| `gray_bus_report.txt` | Gray-bus report: launch, bit skew and latency band per lane at SS and FF | `scripts/clock_report.sh` (own checks) |
+| `phase_simulation.txt` | latency of every lane over randomized lane phases, as RTL and with the measured offsets | `tb/phase/run.sh` (own checks) |
 
 The timing models are read back as an instance in an empty top and compared
 with flat timing of the routed block (`scripts/view_compare.sh`, in the own
-checks; `runs/views.rst`).
+checks; `runs/views.rst`). Excerpts of route-4's Gray-bus report and phase
+simulation are in `runs/route_4.rst`, and its worst paths by group in
+`runs/route_4_worst_paths.rst`.
 
 ## Layout of the repository
 
