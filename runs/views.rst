@@ -190,6 +190,21 @@ The setup and hold figures are the sign-off's (+15.5 and +6.0 ps), and every
 group is limited by logic depth or by where its port registers sit in the
 tree, not by wires.
 
+On the sign-off of record
+-------------------------
+
+``make signoff`` wrote the views of route-4 (commit ``8889001``) into the
+build's ``views`` folder in 593 s on 8 threads, and the own checks read
+them back the same way. Every row passed in both modes at both corners.
+The largest difference of any one port is 3.7 ps at SS (``lane2_code[0]``
+setup, the model 3.7 ps optimistic) and 2.3 ps at FF, against 3.3 and 2.5 ps
+on route-2 ECO. The cause is the one above, the clock pin's net, and it
+leaves 1.3 ps of the 5 ps limit::
+
+    group            clock      check      ports     model      flat     diff port diff  worst port       result
+    lane2_code       lane2_clk  setup         18     155.0     158.7     -3.6     -3.7  lane2_code[0]    PASS
+    pkt_in_ready     core_clk   output_min     1     481.3     478.4      2.9      2.9  pkt_in_ready     PASS
+
 Not checked
 -----------
 
