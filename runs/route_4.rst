@@ -146,3 +146,15 @@ Not run on route-4
 
 The sign-off DRC deck ran on 53 of the die's 264 windows, as it draws them.
 Gate-level simulation and equivalence compare with ``scan_en`` low only.
+
+The release run
+---------------
+
+``signoff run signoff/achillea_lin.toml --release`` ran on the release
+commit ``b7072fd`` with route-4's build, whose stage inputs that commit
+leaves unchanged. It took 19 minutes and ended with::
+
+    SIGNOFF PASS achillea_lin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared the 19 figures in ``runs/signoff.csv`` with the
+build and passed.

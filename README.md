@@ -36,16 +36,15 @@ not measure, the same latency at every lane phase, stays open.
   `SIGNOFF PASS achillea_lin: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
   Every own check passed except `latency_band`, which `signoff/pending`
   lists.
-- **Release 1.0**: see the section below for its commit and the verdict of
-  `signoff run signoff/achillea_lin.toml --release`.
+- **Release 1.0**: commit `b7072fd`; `signoff run --release` on it passed
+  (29 checks, section below).
 - **Open**: the latency band. A lane whose clock edge falls up to 18.5 ps
   before a core edge at SS (at most 1.9% of phases, 5.6 ps and 0.6% at FF)
   comes out one core cycle later. Three attempts narrowed it from 144 to
   157 ps to this (`runs/latency_band.rst`).
-- **CI** (`bash .ci/run`, which runs `make ci`) passed from a clean clone
-  with an empty HOME at `c061a47` in 39 minutes on 4 threads, beside
-  route-4's detailed routing. The commits after it change the ECO and final
-  stages and documents, which `make ci` does not run.
+- **CI** (`bash .ci/run`, which runs `make ci`) passed on the release
+  commit `b7072fd` from a clean clone with an empty HOME in 38 minutes on
+  4 threads, beside the release run of the sign-off command.
 
 **RTL freeze**: the RTL of commit `da9cd2d` is frozen; every routed run is
 built from it. An RTL change needs a reason from a report, a review or a
@@ -84,13 +83,17 @@ database with the views' SPEF.
 
 ## Release 1.0
 
-Release 1.0 is the commit whose message begins "Release 1.0" (tag `v1.0`
-in the repository where it was made). Its design and flow inputs are those
-of `8889001`, on which route-4's clean-checkout `make signoff` ran; it adds
-route-4's record (`runs/signoff.csv`, `runs/route_4.rst`), the pending list
-with route-4's figures, the layout picture and the documents. The verdict of
-`signoff run signoff/achillea_lin.toml --release` on it follows in the next
-commit.
+Release 1.0 is commit `b7072fd` (tag `v1.0` where it was made). Its design
+and flow inputs are those of `8889001`, on which route-4's clean-checkout
+`make signoff` ran; it adds route-4's record (`runs/signoff.csv`,
+`runs/route_4.rst`), the pending list with route-4's figures, the layout
+picture and the documents. `signoff run signoff/achillea_lin.toml --release`
+on it, with route-4's build, ended with
+
+    SIGNOFF PASS achillea_lin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and exit code 0; its record check compared the 19 recorded figures and
+passed. The commits after `b7072fd` change documents only.
 
 1.0 is not signed off as a whole. Open at release:
 
