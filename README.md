@@ -54,8 +54,8 @@ estimates.
 
 ## Targets and results
 
-Every figure below is from route-4 (`runs/route_4.rst`, `runs/signoff.csv`)
-unless the row names another run. The sign-off figures are the command's,
+Every figure below is from route-4 at commit `8889001` (`runs/route_4.rst`,
+`runs/signoff.csv`) unless the row names another run. The sign-off figures are the command's,
 with its own extraction; the others are from the own checks on the final
 database with the views' SPEF.
 
@@ -125,6 +125,14 @@ passed. The commits after `b7072fd` change documents only.
 - The sign-off DRC deck ran on 53 of the die's 264 windows, as it draws
   them; a full-die run was not made. Gate-level simulation and equivalence
   compare with `scan_en` low only.
+- Sign-off checks that had nothing to judge (N/A, with the command's
+  reason): `frozen` (the configuration freezes nothing, since no ECO
+  configuration exists), `antenna` (the kit has no antenna rules),
+  `rebuilt` (no rebuilt view is listed), `levels` (no hardened block
+  inside), `faults` (no fault is listed); `record` was N/A in route-4's run
+  (it writes the figures) and passed in the release run. The kit has no LVS
+  deck, so LVS traces the metal to the cells' pins without extracting
+  devices.
 - Mutant survivors: a clock-gate test-enable inversion that changes only
   power, the sign of T2 where it cannot matter, and a partial-product bit
   that never reaches the kept bits; `runs/mutants.rst` gives the argument
