@@ -206,18 +206,23 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_FUNCTION_LOG = $(BUILD)/logs/ci_function.log
 
 # The function checks read only the sources, so they run in the background beside
-# the flow. Both results are collected before the placed database is checked.
+# the flow, those of release 1.1 on the patched copy too. Every result is
+# collected before the placed database is checked.
 .PHONY: ci model-check check-reset
-ci: model-check check-reset
+CI_ECO_FUNCTION_LOG = $(BUILD)/logs/ci_eco_function.log
+ci: model-check check-reset eco-source
 	@mkdir -p $(BUILD)/logs
-	@echo "function checks: running beside the flow, log in $(CI_FUNCTION_LOG)"
+	@echo "function checks: running beside the flow, logs in $(CI_FUNCTION_LOG) and $(CI_ECO_FUNCTION_LOG)"
 	@signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function > $(CI_FUNCTION_LOG) 2>&1 & checks=$$!; \
-	trap 'kill $$checks 2>/dev/null' INT TERM; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_eco_function > $(CI_ECO_FUNCTION_LOG) 2>&1 & eco_checks=$$!; \
+	trap 'kill $$checks $$eco_checks 2>/dev/null' INT TERM; \
 	$(MAKE) ci-flow && flow=0 || flow=1; \
 	wait $$checks && function=0 || function=1; \
+	wait $$eco_checks && eco_function=0 || eco_function=1; \
 	if [ $$function -eq 0 ]; then cat $(CI_FUNCTION_LOG); else tail -40 $(CI_FUNCTION_LOG); echo "function checks: FAIL"; fi; \
+	if [ $$eco_function -eq 0 ]; then cat $(CI_ECO_FUNCTION_LOG); else tail -40 $(CI_ECO_FUNCTION_LOG); echo "release 1.1 function checks: FAIL"; fi; \
 	[ $$flow -eq 0 ] || echo "flow through placement: FAIL"; \
-	[ $$function -eq 0 ] && [ $$flow -eq 0 ]
+	[ $$function -eq 0 ] && [ $$eco_function -eq 0 ] && [ $$flow -eq 0 ]
 	@ODB=$(BUILD)/5_2_stitch.odb sh scripts/scan_shift.sh --selftest > $(BUILD)/logs/ci_scan_shift.log 2>&1 & shift=$$!; \
 	trap 'kill $$shift 2>/dev/null' INT TERM; \
 	status=0; \
@@ -260,3 +265,120 @@ phase-sim:
 
 phase-sim-selftest:
 	sh tb/phase/run.sh phase-selftest
+
+# Release 1.1: an ECO on release 1.0's final database. The patches in eco/ are
+# applied to a copy of the RTL and bench; the frozen sources stay as they are.
+ECO_BUILD ?= build/achillea_lin_eco
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch)
+
+.PHONY: eco-source
+eco-source:
+	@rm -rf $(ECO_BUILD)/source
+	@mkdir -p $(ECO_BUILD)/source
+	@cp -r rtl tb $(ECO_BUILD)/source/
+	@for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_BUILD)/source -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	@echo "eco-source: $(ECO_PATCHES) applied in $(ECO_BUILD)/source"
+
+# $(call eco_stage,NAME,INPUT FILES,SETTINGS,COMMAND), as stage in the ECO's folder
+define eco_stage
+	@mkdir -p $(ECO_BUILD)/stamps $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@sum=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(ECO_BUILD)/stamps/$(1) ] && [ "$$(cat $(ECO_BUILD)/stamps/$(1))" = "$$sum" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $(ECO_BUILD)/stamps/$(1); \
+		echo "$(1): running, log in $(ECO_BUILD)/logs/$(1).log"; \
+		start=$$(date +%s); \
+		( /usr/bin/time -v sh -c '$(4)' ) > $(ECO_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(ECO_BUILD)/logs/$(1).log; exit 1; }; \
+		echo "$(1): done in $$(( $$(date +%s) - start )) s, peak $$(awk '/Maximum resident/ {printf "%.0f MB", $$6 / 1024}' $(ECO_BUILD)/logs/$(1).log)"; \
+		echo $$sum > $(ECO_BUILD)/stamps/$(1); \
+	fi
+endef
+
+# The patched RTL, synthesized with 1.0's settings
+ECO_ORFS_SYNTH = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) DESIGN_JSON=$(abspath eco/design.json) \
+	WORK_HOME=$(abspath $(ECO_BUILD))/orfs FLOW_HOME=$(FLOW_HOME) \
+	DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+ECO_ORFS_RESULTS = $(ECO_BUILD)/orfs/results/asap7/achillea_lin/base
+ECO_RTL_FILES = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" eco/design.json)
+
+.PHONY: eco-synth
+eco-synth: eco-source
+	$(call eco_stage,synth,eco/design.json $(ECO_RTL_FILES) flow/config.mk flow/synth_report.tcl $(CONSTRAINTS),$(SYNTH_DONT_USE), \
+		rm -rf $(ECO_BUILD)/orfs && \
+		$(ECO_ORFS_SYNTH) $(abspath $(ECO_ORFS_RESULTS))/1_2_yosys.v && \
+		cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $(ECO_BUILD)/1_synth.v && \
+		BUILD=$(ECO_BUILD) $(OPENROAD) flow/synth_report.tcl)
+
+# The functional patch: the changed registers' cones from the new netlist
+ECO_LIBERTY = $(foreach flavour,L R SL,$(foreach group,AO_$(flavour)VT_SS_nldm_211120 INVBUF_$(flavour)VT_SS_nldm_220122 OA_$(flavour)VT_SS_nldm_211120 SIMPLE_$(flavour)VT_SS_nldm_211120,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group).lib.gz) $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)VT_SS_nldm_220123.lib) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+
+.PHONY: eco-cones eco-place eco-grt eco-route eco-final eco-gds eco-views
+eco-cones: eco-synth final
+	$(call eco_stage,cones,$(BUILD)/6_final.v $(ECO_BUILD)/1_synth.v eco/cones.py,, \
+		python3 eco/cones.py --old $(BUILD)/6_final.v --new $(ECO_BUILD)/1_synth.v --liberty $(ECO_LIBERTY) \
+			--inserted "scan_out*" --patch $(ECO_BUILD)/patch.tcl --report $(ECO_BUILD)/reports/cones.json)
+
+# Placement of the patch on a copy of 1.0's final database, then repair and
+# global routing of the changed nets
+eco-place: eco-cones
+	$(call eco_stage,place,$(BUILD)/6_final.odb $(BUILD)/reports/scan_chains.order $(ECO_BUILD)/patch.tcl eco/eco.tcl eco/common.tcl eco/regfile_ties.tcl flow/clock_trace.tcl $(FLOW_COMMON) $(CONSTRAINTS),, \
+		BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) $(OPENROAD) eco/eco.tcl)
+
+eco-grt: eco-place
+	$(call eco_stage,grt,$(ECO_BUILD)/7_0_eco_placed.odb eco/eco_grt.tcl eco/common.tcl $(FLOW_COMMON) $(CONSTRAINTS),, \
+		BUILD=$(ECO_BUILD) $(OPENROAD) eco/eco_grt.tcl)
+
+eco-route: eco-grt
+	$(call eco_stage,route,$(ECO_BUILD)/7_1_eco_grt.odb eco/eco_route.tcl $(FLOW_COMMON),, \
+		BUILD=$(ECO_BUILD) $(OPENROAD) eco/eco_route.tcl && \
+		BUILD=$(ECO_BUILD) EXTRACT_STAGE=6_4_eco $(OPENROAD) flow/extract.tcl)
+
+# Fill, GDS and views with 1.0's own scripts, on the ECO's folder
+eco-final: eco-route
+	$(call eco_stage,final,$(ECO_BUILD)/6_4_eco.odb flow/final.tcl $(FLOW_COMMON),, \
+		BUILD=$(ECO_BUILD) $(OPENROAD) flow/final.tcl)
+
+eco-gds: eco-final
+	$(call eco_stage,gds,$(ECO_BUILD)/6_final.def flow/config.mk,, \
+		mkdir -p $(ECO_ORFS_RESULTS) $(ECO_BUILD)/orfs/logs/asap7/achillea_lin/base && cp $(ECO_BUILD)/6_final.def $(ECO_ORFS_RESULTS)/6_final.def && \
+		$(ECO_ORFS_SYNTH) do-gds && cp $(ECO_ORFS_RESULTS)/6_final.gds $(ECO_BUILD)/6_final.gds)
+
+eco-views: eco-gds
+	$(call eco_stage,views,$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS) constraints/views.tcl constraints/func.sdc constraints/shift.sdc,, \
+		for corner in SS FF; do \
+			( for step in parasitics func shift; do \
+				BUILD=$(ECO_BUILD) VIEW_CORNER=$$corner VIEW_STEP=$$step $(VIEW_OPENROAD) flow/views.tcl > $(ECO_BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
+			done ) & \
+			eval pid_$$corner=$$!; \
+		done; \
+		status=0; wait $$pid_SS || status=1; wait $$pid_FF || status=1; \
+		tail -5 $(ECO_BUILD)/logs/views_SS.log $(ECO_BUILD)/logs/views_FF.log; \
+		[ $$status -eq 0 ] && cp $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/views/achillea_lin.gds)
+
+# Sign-off of release 1.1: the ECO configuration and the own checks on the ECO
+# database, with the patched RTL where a check simulates RTL
+.PHONY: signoff-eco own-checks-eco
+ECO_SIGNOFF_CONFIG = signoff/achillea_lin_eco.toml
+ECO_SIGNOFF_OUT = build/signoff/achillea_lin_eco
+ECO_SIGNOFF_LOG = build/signoff/achillea_lin_eco.log
+
+signoff-eco: eco-views
+	@mkdir -p build/signoff
+	@echo "signoff-eco: running beside the own checks, log in $(ECO_SIGNOFF_LOG)"
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_RECORD) > $(ECO_SIGNOFF_LOG) 2>&1 & run=$$!; \
+	trap 'kill $$run 2>/dev/null' INT TERM; \
+	$(MAKE) own-checks-eco || status=1; \
+	wait $$run || status=1; \
+	cat $(ECO_SIGNOFF_LOG); \
+	exit $$status
+
+own-checks-eco:
+	RELEASE=1.1 DESIGN_JSON=eco/design.json OWN_CHECKS_OUT=build/own_checks_eco \
+		FOUR_STATE_OUT=build/own_checks_eco_four_state BENCH_RUN_OUT=build/own_checks_eco_bench \
+		ODB=$(ECO_BUILD)/6_final.odb SPEF_SS=$(ECO_BUILD)/views/achillea_lin_SS.spef \
+		SPEF_FF=$(ECO_BUILD)/views/achillea_lin_FF.spef VIEWS=$(ECO_BUILD)/views sh scripts/own_checks.sh

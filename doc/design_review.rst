@@ -297,3 +297,221 @@ Changes made by the specification
    * - No lane output before the first SYSREF after a core reset.
      - Frame delays, which the host writes after reset, must apply to every
        word (second review S2).
+
+Review of release 1.1
+---------------------
+
+Release 1.1 adds a saturating 16-bit ``OVR_COUNT`` per lane at ``0x0014+L``,
+version 2 in ``ID`` and a 227 ps limit on the register files' input
+transitions, made as an all-layer ECO on release 1.0's routed database. The
+change was judged from its documents and plan: the requirements, the
+specification (Release 1.1, and the correction pipeline, lane monitor,
+calibration freeze and resets), the interface document, and the ECO plan.
+The frozen RTL of the register file, the packet unit, the output stage, the
+top level and the correction pipeline's overrange flag was read to check the documents against it, and the 1.0
+figures quoted below come from the route-1, route-3 and route-4 run records,
+the clock-tree script and the floorplan check. The cases were worked by
+hand, cycle by cycle where timing matters. Nothing was simulated or run, and
+the RTL patch was not read. In the packet cases, cycle 0 is the cycle in
+which a header is taken, and edge n ends cycle n - 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - Each new flop is clocked from the leaf of its nearest ungated 1.0 flop,
+       with no limit on how many join one leaf. The tree clusters about 20
+       sinks a leaf, and the 65 new flops are placed together by the register
+       file, so one or two leaves gain 16 to 65 sinks and two to four times
+       the load. Every 1.0 flop on such a leaf is clocked later, and the
+       repair, which works on touched nets only, never sees the 1.0 paths
+       into them. If it is a leaf of the packet unit's word register,
+       which the placer put beside the statistics engine, the hold of
+       ``pkt_in_data[13]`` (+5.1 ps at FF in 1.0's sign-off) goes negative.
+       Repairing that leaf's slew would change a clock-tree cell, which the
+       frozen exceptions do not allow.
+     - high
+     - Cap the sinks that any leaf gains (a few) and spread the new flops
+       over the nearest leaves, or give them a leaf buffer of their own on a
+       parent net and enter it in the frozen exceptions with its reason. Keep
+       them off the synchronizer chains and the port registers' leaves. After
+       the taps, time the whole block in both modes at SS and FF, not the
+       touched nets only.
+     - sign-off ``slack`` and ``clocks`` (skew, port registers) and the band
+       section of ``scripts/clock_report.sh`` on the ECO database; to be
+       added
+   * - E2
+     - The plan reroutes the changed nets only, by an incremental global
+       route and the detailed router. That reroute stopped with DRT-1231 on a
+       pin that it had not touched in all four route-3 tries, whatever the
+       legalization and however many nets it took, and the cause is still not
+       found. Route-4 reached sign-off by swapping cell flavours and
+       rerouting nothing. The 1.1 ECO has hundreds of new and changed nets to
+       route and the plan has no fallback. Also, a 1.0 net that keeps its
+       wires and gains a pin (a clock leaf, a split scan link, a net taken
+       into a new cone) is not among the nets without wires, so it is left
+       open unless its wires are removed first.
+     - high
+     - Find the cause of DRT-1231 on the route-3 database first, or plan the
+       1.0 stage's own fallback from the start: remove the signal wires and
+       route the whole block from new guides (about 1.5 h of detailed routing
+       in route-4), which the frozen check allows because it keeps no wires.
+       If the incremental route stays, strip every 1.0 net whose pins change
+       before routing, and route clock nets on M5 and above as the tree
+       stage does.
+     - sign-off ``routing``, ``drc`` and ``lvs`` on the ECO database; the
+       ECO run record with the nets rerouted; to be added
+   * - E3
+     - Every buffer of a 1.0 net's tree carries the net's pattern, so step 3
+       of the matching finds several 1.0 nets for one cone input, and the plan
+       does not say which is taken. The counters' flag can be taken from the
+       ``ddc_overrange[L]`` net at the north edge, which loads a port register
+       that keeps only 350 ps inside the block, and their reset from the root
+       of the reset tree at its synchronizer. Placing new cells at the mean of
+       what they connect to then pulls them toward those drivers as well.
+     - medium
+     - Take the candidate whose driver lies nearest the new sinks, and never a
+       net that reaches an output port, a synchronizer's output or a clock
+       gate's enable. List the nets taken in the run record.
+     - sign-off ``slack`` with its port budgets; the list of nets taken in
+       the run record, to be added
+   * - E4
+     - The plan's only step for the 227 ps limit adds tie cells, which helps
+       only tie-driven pins such as the write masks. In route-4's ECO, 91
+       register-file pins missed once a design-wide limit bound them, and the
+       plan does not say which pins they were. A data, address or enable pin
+       over 227 ps gets no step. A clock pin over it (each is driven by an
+       ICGx4 up a 6 um channel) can only be mended by changing a 1.0 clock
+       gate, which the frozen clock tree forbids.
+     - medium
+     - Before the plan is final, list the slew of every register-file input
+       at SS and FF on 1.0's final database by kind (mask, data, address,
+       enable, clock). Plan a flavour swap or a buffer for logic-driven pins,
+       and for clock pins the gate change, entered in the frozen exceptions
+       with its reason.
+     - ``scripts/regfile_slew.sh`` on the ECO database, with a run on a bad
+       input
+   * - E5
+     - The specification says that a lane reset leaves the counter as it is,
+       "and so does a freeze". A bench written from that holds the counter
+       while ``ddc_cal_freeze`` is in force. The freeze stops only the
+       statistics and the solver, the sample path runs on, and the DDC raises
+       the freeze for a blocker, which is when the ADC clips. A counter that
+       holds in a freeze misses the counts that gain control needs most, and
+       one that counts on fails that bench. The interface's table for release
+       1.1 has no freeze row.
+     - medium
+     - State that a freeze neither clears nor stops the counters, which keep
+       counting the port's flags, and add the row to the interface's table.
+     - ``test=freeze`` with a clipping lane, to be added
+   * - E6
+     - The documents say that a lane reset leaves the counter as it is because
+       the lane's flag is low while it is not aligned. After lane L's clock
+       valid falls, the core drops the lane up to three cycles later, and the
+       samples read before the drop still pass P1 to P6 and the output
+       register. A clipping lane thus adds up to about ten counts after its
+       clock valid falls, and a bench that checks the counter from that cycle
+       fails.
+     - low
+     - State that the counter takes the flags of the samples read before the
+       drop, for up to about ten cycles after clock valid falls, and then
+       holds.
+     - ``test=reset_lane`` with a clipping lane, to be added
+   * - E7
+     - A host that reads ``OVR_COUNT`` and then clears it loses the flags in
+       between, which the specification says are never lost. A read taken in
+       cycle 0 samples in cycle 2 and holds ``pkt_in_ready`` low until its
+       data word is taken in cycle 4 at the earliest. The ``STICKY`` header
+       then comes in cycle 5 and its data in cycle 6, and the counter restarts
+       from the flag of cycle 7, so the flags of cycles 2 to 6 are in neither
+       value.
+     - low
+     - State the gap of at least five cycles. A host that needs every cycle
+       takes the difference of two reads without a clear, which holds while
+       the counter stays below FFFF (65.5 us of continuous clipping).
+     - a read followed by a clear in the bench, to be added
+   * - E8
+     - The row for a ``STICKY`` clear and a read in flight gives the outcome
+       "when it samples first", as if the order were open. It is fixed by the
+       stream. A read holds ``pkt_in_ready`` low until its response has been
+       taken, so a read taken before the write's header samples before the
+       clear. A write's data word always follows its header, so a read taken
+       after it, in the next cycle at the earliest, samples two cycles after
+       the clear's cycle and returns 0 to 2.
+     - low
+     - Give the outcome for both orders as above.
+     - to be added
+   * - E9
+     - New flops go into the chain link that passes nearest. If that is a
+       synchronizer's hop from its first to its second stage, the first stage
+       then drives a new flop, against the specification's scan rule (the
+       floorplan check's scan section fails it). The plan also does not say
+       that hold on the new hops is repaired with ``scan_en`` free, as in the
+       flow's SDC. Under the sign-off ``func`` SDC the hops are not timed, and
+       most of 1.0's hold buffers went on scan hops (route-1).
+     - low
+     - Skip links that leave a synchronizer's first stage, and repair hold
+       with the flow's SDC, so that the new hops are timed.
+     - floorplan check's scan section on the ECO database, to be added;
+       sign-off ``slack`` in ``shift`` at FF
+   * - E10
+     - The frozen check excepts "the removed gates", which are what the sweep
+       removed, so it passes whatever the sweep takes. Read literally, "every
+       1.0 gate that then drives nothing" also takes cells without a signal
+       output (the tap cells), and a single pass leaves the fan-in of the
+       removed gates behind.
+     - low
+     - Compute the removal list from 1.0's netlist before the run (the fan-in
+       of the moved next-state pins that drives nothing else, repeated until
+       nothing changes, cells with a signal output only). Write it as the
+       exception and fail on any other removal.
+     - sign-off ``frozen`` (cells removed) and ``placement`` (taps)
+   * - E11
+     - New cells go to the mean position of the cells they connect to, but
+       most of the counters' cells (the flops, the carry and saturation
+       gates) connect only to other new cells, so the rule gives them no
+       position. The plan has no setup repair at all, and its slew and
+       capacitance repair on touched 1.0 nets can upsize a locked 1.0 driver,
+       which then overlaps its neighbours or has to move.
+     - low
+     - Place the new cells with the global placer in incremental mode and
+       every 1.0 cell fixed, or iterate the mean from the 1.0 pins. Repair
+       setup on new cells, and allow 1.0 drivers only flavour swaps of the
+       same outline and new buffers.
+     - sign-off ``slack``, ``placement`` and ``frozen`` (cells moved)
+   * - E12
+     - The specification's read-modify-write section says that ``wmask_in`` is
+       tied high through one tie cell per macro. The ECO adds tie cells, so
+       this is wrong for release 1.1.
+     - low
+     - State in the Release 1.1 section how many tie cells hold each
+       macro's masks.
+     - the ECO run record's tie count, to be added
+
+The counter's update table was found sound, and so was its agreement with
+``STICKY``. A clear and an increment in one cycle give one, as a set wins
+over a clear, so the counter is nonzero exactly when the sticky bit is set,
+saturation included. Both take the flag from the ``ddc_overrange`` port
+register. The read timing matches the packet unit. The header is registered
+at edge 1, decoded in cycle 1 while the address selects load, ``read_q``
+takes the counter at edge 3 whatever ``pkt_out_ready`` does, and the
+response header is valid in cycle 3. A ``STICKY`` write clears in the cycle
+after its data word. The decode of 0x0014 to 0x0017 overlaps neither
+``INTERVAL`` (bits 15:2 equal to 4, so 0x0010 to 0x0013) nor the coefficients
+(0x0100 to 0x017F), a write there reaches no register, and bits 31:16 read
+zero. After a core reset a read in the first cycle returns zero, because the
+output register is reset and no lane is framed until a SYSREF. The ID value,
+its two changed bits and the count of 65 new registers agree with the RTL.
+Simulation with every register cut does find the changed registers. The ID
+change on ``read_q[0]`` shows on about nine of the 4,096 patterns, and the
+equivalence check stands behind any miss. The new paths should meet 1 GHz by
+estimate, since the flag already reaches the register file for ``STICKY`` in
+1.0 and the counter adds a 16-bit saturating increment behind it. The scan
+shift simulation and the floorplan check take chain lengths and inversion
+from the netlist, so longer chains need no change there.

@@ -99,7 +99,8 @@ Registers
 ---------
 
 Addresses are register numbers (one 32-bit register each). Reset values are
-in hexadecimal.
+in hexadecimal. The table gives release 1.0; release 1.1 changes ``ID`` and
+adds ``OVR_COUNT`` (see Release 1.1 below).
 
 =============  ===========  ====  ==========  ===================================================
 address        name         type  reset       fields
@@ -160,3 +161,45 @@ L is between its read and its write
 readback of a bin in the cycle in which       cannot happen: readback uses only edges 2 and 3 of the
 accumulation writes it                        lane's slot
 ============================================  ===========================================================
+
+Release 1.1
+-----------
+
+Release 1.1 reads version 2 in ``ID`` and adds a counter of overrange cycles
+for each lane. Everything else is as in release 1.0.
+
+=============  =============  ====  ==========  ===============================================
+address        name           type  reset       fields
+=============  =============  ====  ==========  ===============================================
+``0x0000``     ``ID``         RO    4C494E02    block identifier and version
+``0x0014+L``   ``OVR_COUNT``  RO    00000000    ``[15:0]`` core cycles with ``ddc_overrange``
+                                                bit L high, saturating at FFFF; cleared with
+                                                ``STICKY`` bit 12 + L
+=============  =============  ====  ==========  ===============================================
+
+A read samples the counter two cycles after its header is taken, so the
+value read counts the flags up to the cycle after the header's cycle. A
+write to ``OVR_COUNT`` is ignored.
+
+==============================================  ======================================================
+case                                            outcome
+==============================================  ======================================================
+``STICKY`` clear of bit 12 + L in a cycle in    the counter restarts at one, and the sticky bit stays
+which lane L's flag is high                     set, so the two agree
+read of ``OVR_COUNT`` L in the cycle in which   the flag of the sampling cycle is not in the value
+lane L's flag is high                           read and is counted after it
+``OVR_COUNT`` L at FFFF with the flag high      stays FFFF until a clear or a core reset
+core reset during a count                       every counter is zero; a read in the first cycle
+                                                after the reset ends returns zero
+lane L reset alone during a count               the counter takes the flags of samples read before
+                                                the drop (up to about ten cycles after clock valid
+                                                falls), then keeps its value
+read of ``OVR_COUNT`` L taken before a          the read samples before the clear and returns the
+``STICKY`` write that clears bit 12 + L         count with the flags up to its sampling cycle
+read of ``OVR_COUNT`` L taken after such a      the read returns the flags counted from the clear's
+write                                           cycle on; taken in the cycle after the data word, it
+                                                samples two cycles after the clear's cycle and
+                                                returns 0 to 2
+freeze (``ddc_cal_freeze``) during a count      the counter keeps counting; a freeze stops only the
+                                                statistics and the solver
+==============================================  ======================================================

@@ -371,7 +371,7 @@ One adder per field serves all four lanes, and the four macros of a field
 share its write data. Only the slot's lane gets the write enable. Each
 macro's read and write clocks are gated by clock gates that are enabled only
 in the cycles that use that port, and ``wmask_in`` is tied high through one
-tie cell per macro.
+tie cell per macro (in release 1.1 through a BUFx4f after that tie cell).
 
 Bin-valid masks
 ~~~~~~~~~~~~~~~
@@ -725,3 +725,83 @@ nearest leaf buffer's parent, so the gate takes the place of two buffer
 stages and the register file is clocked within the registers' spread.
 
 SLVT cells stay at or below 32% of all cells.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional change to the frozen 1.0 design, made as an ECO
+on its routed database. Release 1.0 keeps its RTL, bench and flow scripts, so
+that ``make signoff`` still rebuilds it exactly. The 1.1 change is a patch to
+the register file and the bench, and the ECO scripts carry it into the layout.
+It adds three things.
+
+Overrange counters
+~~~~~~~~~~~~~~~~~~
+
+``STICKY`` tells the host that a lane clipped, but gain control ahead of the
+ADC needs a rate. Each lane gets a 16-bit read-only counter ``OVR_COUNT`` of
+the core cycles in which its overrange flag is high. The flag is bit L of the
+``ddc_overrange`` port, so the counter counts exactly the words that the DDC
+sees with lane L saturated. The counters sit in the register file beside
+``STICKY``, whose overrange bits take the same flag.
+
+====================================  =======================================================
+event (lane L)                        counter after the clock edge that ends the cycle
+====================================  =======================================================
+core reset                            zero
+host clear of ``STICKY`` bit 12 + L   one if lane L's flag is high in the clear's cycle, else
+                                      zero
+flag high, counter below FFFF         one more
+flag high, counter at FFFF            FFFF (the counter saturates)
+otherwise                             unchanged
+====================================  =======================================================
+
+A clear and an increment in the same cycle give one, in the same way as a
+set of the sticky bit wins over its clear. The counter is therefore nonzero
+exactly when lane L's overrange bit in ``STICKY`` is set, at every cycle.
+A freeze neither clears nor stops the counters, which go on counting the
+port's flags while the statistics stand still. This matters because the DDC
+raises the freeze for a blocker, which is when the ADC clips. After a lane's
+clock valid falls, the samples read before the drop still pass through the
+pipeline, so the counter can take their flags for up to about ten cycles.
+It then holds, since the lane's field and flag are zero while the lane is not
+aligned. The core reset clears every counter, and the first read after the
+reset ends returns zero unless a flag has been high since.
+
+A read samples the counter in the second cycle after its header is taken,
+so it returns the flags counted up to and including the cycle after the
+header's cycle. A flag in the sampling cycle itself is counted after the
+read. The write data word of a ``STICKY`` write clears in the cycle after the
+word is taken. A host that reads a counter and then clears it loses the
+flags in between, at least five cycles, because the read holds
+``pkt_in_ready`` low until its response has been taken. A host that needs
+every cycle takes the difference of two reads without a clear, which holds
+while the counter stays below FFFF (65.5 us of continuous clipping).
+
+=====  ================================================================
+cycle  read of ``OVR_COUNT`` (header taken in cycle 0)
+=====  ================================================================
+0      header on ``pkt_in_data`` with valid and ready high
+1      the header's opcode is decoded
+2      the counter is sampled into the read register
+3      the response header is valid on ``pkt_out_data``
+=====  ================================================================
+
+Identifier
+~~~~~~~~~~
+
+``ID`` reads 4C494E02: ``LIN`` in ASCII in bits 31:8 and the version, 2, in
+bits 7:0. Release 1.0 reads version 1.
+
+Register-file input transitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register files' Liberty sets ``default_max_transition`` to 227 ps. The
+timing checks of the flow and of sign-off apply the Liberty limits that pins
+carry and the SDC's limits, and neither takes this library default. Release
+1.1 holds every input pin of the sixteen register files, clock pins included,
+to 227 ps at SS and FF on the final database, measured by
+``scripts/regfile_slew.sh``. In 1.0 only the write masks missed it (up to
+369 ps at SS), because one TIEHIx1 per macro drives all 64 mask pins over up
+to 64 um of M4. Release 1.1 puts a BUFx4f after each of the sixteen tie
+cells.

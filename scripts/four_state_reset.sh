@@ -4,9 +4,9 @@
 # fails unless that case is caught.
 set -eu
 cd "$(dirname "$0")/.."
-out=build/four_state
+out=${FOUR_STATE_OUT:-build/four_state}
 mkdir -p "$out"
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "${DESIGN_JSON:-design.json}")
 iverilog -g2012 -o "$out/reset.vvp" -s four_state_reset_tb tests/cases/four_state_reset_tb.v tb/kit_cells.v model/fakeregfile_64x64.v $files
 
 vvp -n "$out/reset.vvp" > "$out/reset.log"

@@ -73,6 +73,22 @@ else
     record design_stats FAIL
 fi
 
+# Release 1.1 adds the register-file input transitions and the longest max delay
+if [ "${RELEASE:-1.0}" = 1.1 ]; then
+    if ODB=$ODB SPEF_SS=$SPEF_SS SPEF_FF=$SPEF_FF REGFILE_SLEW_OUT=$OUT/regfile_slew \
+        sh scripts/regfile_slew.sh > "$OUT/regfile_slew.log" 2>&1; then
+        record regfile_slew PASS
+    else
+        record regfile_slew FAIL
+    fi
+    if python3 scripts/max_delay.py signoff/achillea_lin.limits.toml "$VIEWS/achillea_lin_func.sdc" \
+        "$VIEWS/achillea_lin_shift.sdc" > "$OUT/max_delay.log" 2>&1; then
+        record max_delay PASS
+    else
+        record max_delay FAIL
+    fi
+fi
+
 # Hand-off copies of the Gray-bus report and the phase simulation
 if [ -n "${VIEWS:-}" ] && [ -d "$VIEWS" ]; then
     cp "$OUT/clock_report.log" "$VIEWS/gray_bus_report.txt"

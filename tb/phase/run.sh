@@ -10,7 +10,7 @@ TIME_LIMIT=${BENCH_RUN_SECONDS:-600}
 
 # File lists and runs of the sign-off bench
 from_design() {
-    python3 -c "import json, sys; d = json.load(open('design.json')); print('\n'.join($1))"
+    python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print('\n'.join($1))" "${DESIGN_JSON:-design.json}"
 }
 RTL=$(from_design "d['files']")
 BENCH=$(from_design "d['bench']['files']")

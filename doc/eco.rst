@@ -1,0 +1,132 @@
+Release 1.1 ECO
+===============
+
+Release 1.1 adds the overrange counters and version 2 of ``ID`` (see the
+specification, section Release 1.1) to the routed release 1.0 by an ECO. We
+keep every 1.0 source and flow script as it is, so ``make signoff`` still
+rebuilds 1.0 exactly, and carry the change into 1.0's final database with
+scripts of their own in ``eco/``. The block has no spare cells, so this is an
+all-layer ECO: new cells go into the base layers, and the fill around them is
+placed again.
+
+Sources
+-------
+
+The RTL change is ``eco/rtl.patch`` on ``rtl/register_file.v``, and the
+bench's is ``eco/bench.patch``. ``make eco-source`` copies ``rtl/`` and
+``tb/`` to ``build/achillea_lin_eco/source`` and applies both.
+``eco/design.json`` names the patched copies, so the sign-off configuration
+of 1.1, ``signoff/achillea_lin_eco.toml``, runs the bench, coverage and
+mutants on the patched RTL. The patched RTL is synthesized with 1.0's
+settings and script (``flow/config.mk``), and that netlist is the
+configuration's ``files.synth``.
+
+The patch adds 65 registers to the register file: four 16-bit counters and
+the select of the counter addresses. It changes the next state of the low
+bits of the read register (``read_q``), which now also selects a counter,
+and of bits 0 and 1, which carry the new version. No other register, port or
+macro pin changes.
+
+Moving the change into the database
+-----------------------------------
+
+No tool computes a functional patch, so ``eco/cones.py`` finds it by
+comparing the new netlist with 1.0's final netlist:
+
+1. Registers, input ports and macro outputs of the two netlists are paired
+   by name. Both netlists are simulated on 4,096 random patterns with every
+   register cut, and each net gets the pattern of values it takes. The
+   patterns come in eight blocks with densities of ones from 1/64 to 63/64,
+   so that one-hot selects and decodes, which even patterns almost never
+   set, are exercised too.
+2. A register whose next-state net has a different pattern in the two
+   netlists has changed, and so has a register that only the new netlist
+   holds. The same goes for the inputs of clock gates and macros and for
+   output ports.
+3. Where the new next state only adds terms to the old one (or only removes
+   them, as the flops store the inverted value), the old net is kept and
+   ORed (or ANDed) with the fewest terms of the new cone that cover the
+   difference. A term is a net of the new cone or two of them ANDed, in
+   either polarity, because a register's enable mux puts its select into
+   every term. This turns most of the read register's new bits into one
+   OR gate and a few gates of the counter select, where a copy of the cone
+   would rebuild the whole coefficient read mux (1,152 gates).
+4. Otherwise the new netlist's fan-in cone is copied, gate by gate from the
+   register back, until it reaches a net whose pattern a net of 1.0 also
+   has. Such a net is taken from 1.0 as it is. Nets that are almost always
+   0 or always 1 on the patterns are never matched this way, because the
+   patterns do not tell them apart, and a net that reaches an output port
+   is taken last, since its register has only its port budget.
+5. The changed registers' next-state pins are moved to the new logic. The
+   gates that then drive nothing are removed: the drivers of the old
+   next-state nets and their fan-in, repeated until nothing changes, cells
+   with a signal output only.
+6. The patched netlist is simulated again on patterns of its own, which the
+   steps above never saw, and must equal the new netlist at every register,
+   macro and port. A point whose OR patch fails this check gets its whole
+   cone copied instead, and the script runs again.
+
+A match rests on simulation, so the sign-off's equivalence check of the
+final netlist against the new synthesized netlist is what proves the patch.
+The removal list is written before the layout is touched, and the sign-off
+configuration names exactly those cells as removed.
+
+``eco/eco.tcl`` then edits a copy of 1.0's final database:
+
+- removes the fill and the dead gates and adds the new gates and nets;
+- places each new cell at the mean position of the placed cells it connects
+  to, repeating so that cells that connect only to new cells follow them,
+  and legalizes them with every 1.0 cell locked and one free site either
+  side of each new cell;
+- connects each new input to the nearest copy of its signal, where 1.0
+  buffers a signal and the copies have equal function;
+- replaces each new flop by its scan twin, and stitches the new flops into
+  the ``core_clk`` chain link nearest to them, never a link into or out of
+  a synchronizer;
+- clocks each new flop from the ``core_clk`` leaf net that clocks its
+  nearest ungated 1.0 flop, at most two new flops on any leaf, so the tree
+  itself is not rebuilt and no leaf gains more than two of its about 20
+  sinks;
+- puts a BUFx4f after each register file's write-mask tie cell, the only
+  register-file inputs over the macro's own transition limit of 227 ps in
+  1.0 (up to 369 ps at SS; every other input was under 150 ps);
+- repairs slew, capacitance and hold on the nets that it changed, with
+  every other net and every 1.0 cell dont_touch, using the flow's
+  constraints, in which ``scan_en`` is free so that the new scan hops are
+  timed for hold;
+- removes the wires of every net whose pins changed, clock leaves and scan
+  links included, and routes those nets again, globally and in detail,
+  with the other nets' wires kept as they are; the fill is placed again.
+
+In the first full pass of 1.0's route-3, an incremental reroute stopped on
+DRT-1231 (a pin without access point) on a cell that it had not touched. If
+that happens here, the fallback is 1.0's own: remove every signal wire and
+route the whole block again from new guides (about 1.5 hours), which the
+``frozen`` check allows, since it keeps no wires.
+
+The final stage, the GDS and the views of 1.1 use 1.0's scripts on the ECO's
+build folder.
+
+Targets
+-------
+
+The ECO's own targets, as goals of the 1.1 sign-off and figures of its
+``frozen`` check:
+
+=============================  ===============================================
+target                         bound
+=============================  ===============================================
+1.0 cells moved                none (fill aside)
+cells added                    at most twice the patch's synthesized count
+nets rerouted                  stated in the run record before routing
+setup, hold, slew, power, IR   the same limits as 1.0
+=============================  ===============================================
+
+The patch's synthesized count is what synthesis gives for the change: the
+cells of the new netlist in the changed registers' cones that have no equal
+in 1.0, new flops included (``synthesized_patch_cells`` in the patch
+report). A copy of every changed cone would add exactly that many.
+
+The ``frozen`` check keeps 1.0's ports, pin shapes and order, outline,
+placement and clock tree. Its exceptions are the removed gates and the
+fill, which the patch must remove, and the new flops on the clock tree.
