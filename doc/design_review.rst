@@ -337,15 +337,12 @@ which a header is taken, and edge n ends cycle n - 1.
        Repairing that leaf's slew would change a clock-tree cell, which the
        frozen exceptions do not allow.
      - high
-     - Cap the sinks that any leaf gains (a few) and spread the new flops
-       over the nearest leaves, or give them a leaf buffer of their own on a
-       parent net and enter it in the frozen exceptions with its reason. Keep
-       them off the synchronizer chains and the port registers' leaves. After
-       the taps, time the whole block in both modes at SS and FF, not the
-       touched nets only.
-     - sign-off ``slack`` and ``clocks`` (skew, port registers) and the band
-       section of ``scripts/clock_report.sh`` on the ECO database; to be
-       added
+     - Fixed in the plan. At most two new flops go on any leaf, and leaves
+       that clock a port register (any register reached from a data input
+       or reaching an output through logic) or a synchronizer take none
+       (124 leaves). The sign-off times the whole block in both modes.
+     - sign-off ``slack`` and ``clocks`` and the clock report's sections on
+       the ECO database
    * - E2
      - The plan reroutes the changed nets only, by an incremental global
        route and the detailed router. That reroute stopped with DRT-1231 on a
@@ -358,15 +355,13 @@ which a header is taken, and edge n ends cycle n - 1.
        into a new cone) is not among the nets without wires, so it is left
        open unless its wires are removed first.
      - high
-     - Find the cause of DRT-1231 on the route-3 database first, or plan the
-       1.0 stage's own fallback from the start: remove the signal wires and
-       route the whole block from new guides (about 1.5 h of detailed routing
-       in route-4), which the frozen check allows because it keeps no wires.
-       If the incremental route stays, strip every 1.0 net whose pins change
-       before routing, and route clock nets on M5 and above as the tree
-       stage does.
+     - Every net whose pins change (found by comparing each net's pins with
+       1.0's) loses its wires, clock leaves and scan links included, and is
+       routed again. The fallback, a reroute of the whole block from new
+       guides, is written in the plan. The cause of route-3's DRT-1231 was
+       not looked into.
      - sign-off ``routing``, ``drc`` and ``lvs`` on the ECO database; the
-       ECO run record with the nets rerouted; to be added
+       ECO run record
    * - E3
      - Every buffer of a 1.0 net's tree carries the net's pattern, so step 3
        of the matching finds several 1.0 nets for one cone input, and the plan
@@ -376,11 +371,11 @@ which a header is taken, and edge n ends cycle n - 1.
        of the reset tree at its synchronizer. Placing new cells at the mean of
        what they connect to then pulls them toward those drivers as well.
      - medium
-     - Take the candidate whose driver lies nearest the new sinks, and never a
-       net that reaches an output port, a synchronizer's output or a clock
-       gate's enable. List the nets taken in the run record.
-     - sign-off ``slack`` with its port budgets; the list of nets taken in
-       the run record, to be added
+     - Fixed. After placement each new pin takes the copy of its signal whose
+       driver is nearest (253 pins moved). A net that reaches an output port
+       is taken only where no other copy exists. Synchronizer outputs and
+       clock-gate enables were not excluded.
+     - sign-off ``slack`` with its port budgets
    * - E4
      - The plan's only step for the 227 ps limit adds tie cells, which helps
        only tie-driven pins such as the write masks. In route-4's ECO, 91
@@ -390,11 +385,11 @@ which a header is taken, and edge n ends cycle n - 1.
        ICGx4 up a 6 um channel) can only be mended by changing a 1.0 clock
        gate, which the frozen clock tree forbids.
      - medium
-     - Before the plan is final, list the slew of every register-file input
-       at SS and FF on 1.0's final database by kind (mask, data, address,
-       enable, clock). Plan a flavour swap or a buffer for logic-driven pins,
-       and for clock pins the gate change, entered in the frozen exceptions
-       with its reason.
+     - Measured on 1.0's final database: only the write masks of five macros
+       were over (236 to 369 ps), every other input was under 150 ps and the
+       clock pins under 83 ps. The tie cell has no timing arc, so its slew is
+       the wire's, and where a tie is more than 15 um from the pins three
+       more ties each take 16 of them (eight macros).
      - ``scripts/regfile_slew.sh`` on the ECO database, with a run on a bad
        input
    * - E5
@@ -407,9 +402,10 @@ which a header is taken, and edge n ends cycle n - 1.
        one that counts on fails that bench. The interface's table for release
        1.1 has no freeze row.
      - medium
-     - State that a freeze neither clears nor stops the counters, which keep
-       counting the port's flags, and add the row to the interface's table.
-     - ``test=freeze`` with a clipping lane, to be added
+     - Fixed in the specification and the interface's table: a freeze
+       neither clears nor stops the counters.
+     - ``test=reset_core`` with ``+overrange_counters`` counts through a
+       freeze
    * - E6
      - The documents say that a lane reset leaves the counter as it is because
        the lane's flag is low while it is not aligned. After lane L's clock
@@ -419,10 +415,8 @@ which a header is taken, and edge n ends cycle n - 1.
        clock valid falls, and a bench that checks the counter from that cycle
        fails.
      - low
-     - State that the counter takes the flags of the samples read before the
-       drop, for up to about ten cycles after clock valid falls, and then
-       holds.
-     - ``test=reset_lane`` with a clipping lane, to be added
+     - Fixed in both documents as proposed.
+     - ``test=reset_core`` with ``+overrange_counters`` (lane reset alone)
    * - E7
      - A host that reads ``OVR_COUNT`` and then clears it loses the flags in
        between, which the specification says are never lost. A read taken in
@@ -432,10 +426,9 @@ which a header is taken, and edge n ends cycle n - 1.
        from the flag of cycle 7, so the flags of cycles 2 to 6 are in neither
        value.
      - low
-     - State the gap of at least five cycles. A host that needs every cycle
-       takes the difference of two reads without a clear, which holds while
-       the counter stays below FFFF (65.5 us of continuous clipping).
-     - a read followed by a clear in the bench, to be added
+     - Fixed in the specification as proposed.
+     - ``test=reset_core`` with ``+overrange_counters`` (read right after a
+       clear)
    * - E8
      - The row for a ``STICKY`` clear and a read in flight gives the outcome
        "when it samples first", as if the order were open. It is fixed by the
@@ -445,8 +438,8 @@ which a header is taken, and edge n ends cycle n - 1.
        after it, in the next cycle at the earliest, samples two cycles after
        the clear's cycle and returns 0 to 2.
      - low
-     - Give the outcome for both orders as above.
-     - to be added
+     - Fixed in the interface's table, both orders.
+     - ``test=reset_core`` with ``+overrange_counters``
    * - E9
      - New flops go into the chain link that passes nearest. If that is a
        synchronizer's hop from its first to its second stage, the first stage
@@ -456,10 +449,11 @@ which a header is taken, and edge n ends cycle n - 1.
        flow's SDC. Under the sign-off ``func`` SDC the hops are not timed, and
        most of 1.0's hold buffers went on scan hops (route-1).
      - low
-     - Skip links that leave a synchronizer's first stage, and repair hold
-       with the flow's SDC, so that the new hops are timed.
-     - floorplan check's scan section on the ECO database, to be added;
-       sign-off ``slack`` in ``shift`` at FF
+     - Fixed. Links into or out of a synchronizer are skipped, and hold is
+       repaired with the flow's SDC (``scan_en`` free): five delay cells on
+       new scan hops.
+     - scan shift simulation on the ECO database; sign-off ``slack`` in
+       ``shift`` at FF
    * - E10
      - The frozen check excepts "the removed gates", which are what the sweep
        removed, so it passes whatever the sweep takes. Read literally, "every
@@ -467,11 +461,10 @@ which a header is taken, and edge n ends cycle n - 1.
        output (the tap cells), and a single pass leaves the fan-in of the
        removed gates behind.
      - low
-     - Compute the removal list from 1.0's netlist before the run (the fan-in
-       of the moved next-state pins that drives nothing else, repeated until
-       nothing changes, cells with a signal output only). Write it as the
-       exception and fail on any other removal.
-     - sign-off ``frozen`` (cells removed) and ``placement`` (taps)
+     - Fixed as proposed. ``eco/cones.py`` writes the list before the
+       layout is touched (95 cells), the sign-off configuration names those
+       cells, and the equivalence check proves the result.
+     - sign-off ``frozen``, ``equiv`` and ``placement``
    * - E11
      - New cells go to the mean position of the cells they connect to, but
        most of the counters' cells (the flops, the carry and saturation
@@ -480,19 +473,18 @@ which a header is taken, and edge n ends cycle n - 1.
        capacitance repair on touched 1.0 nets can upsize a locked 1.0 driver,
        which then overlaps its neighbours or has to move.
      - low
-     - Place the new cells with the global placer in incremental mode and
-       every 1.0 cell fixed, or iterate the mean from the 1.0 pins. Repair
-       setup on new cells, and allow 1.0 drivers only flavour swaps of the
-       same outline and new buffers.
+     - The mean is iterated eight times from the placed cells, and the
+       script stops if a new cell has no placed neighbour. Every 1.0 cell is
+       dont_touch during repair, so none is resized. There is no setup
+       repair; the new paths are timed by the sign-off.
      - sign-off ``slack``, ``placement`` and ``frozen`` (cells moved)
    * - E12
      - The specification's read-modify-write section says that ``wmask_in`` is
        tied high through one tie cell per macro. The ECO adds tie cells, so
        this is wrong for release 1.1.
      - low
-     - State in the Release 1.1 section how many tie cells hold each
-       macro's masks.
-     - the ECO run record's tie count, to be added
+     - Fixed in the specification.
+     - ``scripts/regfile_slew.sh``; the ECO run record
 
 The counter's update table was found sound, and so was its agreement with
 ``STICKY``. A clear and an increment in one cycle give one, as a set wins

@@ -371,7 +371,8 @@ One adder per field serves all four lanes, and the four macros of a field
 share its write data. Only the slot's lane gets the write enable. Each
 macro's read and write clocks are gated by clock gates that are enabled only
 in the cycles that use that port, and ``wmask_in`` is tied high through one
-tie cell per macro (in release 1.1 through a BUFx4f after that tie cell).
+tie cell per macro (in release 1.1, four tie cells of 16 pins each for the
+eight macros whose tie lies more than 15 um from the pins).
 
 Bin-valid masks
 ~~~~~~~~~~~~~~~
@@ -803,5 +804,6 @@ carry and the SDC's limits, and neither takes this library default. Release
 to 227 ps at SS and FF on the final database, measured by
 ``scripts/regfile_slew.sh``. In 1.0 only the write masks missed it (up to
 369 ps at SS), because one TIEHIx1 per macro drives all 64 mask pins over up
-to 64 um of M4. Release 1.1 puts a BUFx4f after each of the sixteen tie
-cells.
+to 64 um of M4. The tie cell has no timing arc, so that slew is the wire's own.
+Release 1.1 gives the eight macros whose tie lies more than 15 um from the
+pins three more tie cells, each holding 16 of the mask pins.

@@ -58,7 +58,7 @@ proc buffer_loads {net loads master} {
     set name eco11_repair_$repair_index
     incr repair_index
     set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     set xs 0
     set ys 0
     foreach iterm $loads {

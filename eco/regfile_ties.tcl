@@ -48,9 +48,8 @@ foreach inst [$block getInsts] {
     }
 
     for {set group 1} {$group < 4} {incr group} {
-        set name eco11_mask_tie_${split}_$group
-        set net [odb::dbNet_create $block $name]
-        set cell [odb::dbInst_create $block [$tie getMaster] $name]
+        set net [odb::dbNet_create $block eco11_mask_${split}_$group]
+        set cell [odb::dbInst_create $block [$tie getMaster] eco11_mask_tie_${split}_$group]
         [$cell findITerm H] connect $net
         for {set bit [expr {16 * $group}]} {$bit < 16 * ($group + 1)} {incr bit} {
             set iterm [$inst findITerm "wmask_in\[$bit\]"]

@@ -6,16 +6,55 @@ patience = 4
 
 [vars]
 eco = "build/achillea_lin_eco"
+stage = "6_final"
 
 [files]
 synth = "$eco/1_synth.v"
-odb = "$eco/6_final.odb"
+odb = "$eco/$stage.odb"
 gds = "$eco/6_final.gds"
 
 # The ECO starts from release 1.0's final database
 [frozen]
 start = "build/achillea_lin/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The 95 gates of 1.0 that drive nothing once the changed read-register bits
+# take their new logic (the removal list that eco/cones.py writes before the
+# layout is touched), and the 65 new registers, which join the clock tree
+except = [
+    "u_packet.u_registers.count_q*", "u_packet.u_registers.select_count_q*",
+    "_088167_", "_088168_", "_088171_", "_088172_", "_088173_", "_088174_", "_088177_",
+    "_088220_", "_088221_", "_088222_", "_088467_", "_088468_", "_088469_", "_088470_",
+    "_088471_", "_088472_", "_088473_", "_088474_", "_088475_", "_088476_", "_088477_",
+    "_088478_", "_088479_", "_088491_", "_088492_", "_088493_", "_088494_", "_088495_",
+    "_088496_", "_088497_", "_088498_", "_088499_", "_088500_", "_088501_", "_088502_",
+    "_088515_", "_088516_", "_088522_", "_088523_", "_088524_", "_088658_", "_088659_",
+    "_088660_", "_088661_", "_088662_", "_088663_", "_088666_", "_088667_", "_088668_",
+    "_088669_", "_088670_", "_088671_", "_088672_", "_088673_", "_088674_", "_088675_",
+    "_088676_", "_088677_", "_088678_", "_088703_", "_088704_", "_088705_", "_089016_",
+    "_089017_", "_089018_", "_089019_", "_089020_", "_089022_", "_089023_", "_089024_",
+    "_089025_", "_089026_", "_089027_", "_089028_", "_089029_", "_089036_", "_089037_",
+    "_089038_", "_089039_", "_089040_", "_089041_", "_089042_", "_089043_", "_089044_",
+    "_089045_", "_089046_", "_089047_", "_089048_", "_089049_", "_089050_", "_089051_",
+    "_089076_", "_089077_", "_089078_", "place4092"
+]
+reason = "the release 1.1 patch removes the old cones of four read-register bits, which the equivalence check proves dead, and adds the overrange counters and their address select as new registers on existing core_clk leaves"
+
+# The ECO's own targets: no 1.0 cell moves; cells added within twice the
+# patch's synthesized count (839 cells of the new netlist in the changed
+# registers' cones with no equal in 1.0, flops included); nets rerouted, stated
+# before the first detailed route of the ECO: the 982 nets whose pins change,
+# and up to half as many neighbours that the router rips up and routes again
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1678
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
 
 # Accumulator macros
 [[macro]]
