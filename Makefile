@@ -316,25 +316,31 @@ eco-synth: eco-source
 # The functional patch: the changed registers' cones from the new netlist
 ECO_LIBERTY = $(foreach flavour,L R SL,$(foreach group,AO_$(flavour)VT_SS_nldm_211120 INVBUF_$(flavour)VT_SS_nldm_220122 OA_$(flavour)VT_SS_nldm_211120 SIMPLE_$(flavour)VT_SS_nldm_211120,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group).lib.gz) $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)VT_SS_nldm_220123.lib) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 
-.PHONY: eco-cones eco-place eco-grt eco-route eco-final eco-gds eco-views
+.PHONY: eco-cones eco-place eco-repair eco-route eco-final eco-gds eco-views
 eco-cones: eco-synth final
 	$(call eco_stage,cones,$(BUILD)/6_final.v $(ECO_BUILD)/1_synth.v eco/cones.py,, \
 		python3 eco/cones.py --old $(BUILD)/6_final.v --new $(ECO_BUILD)/1_synth.v --liberty $(ECO_LIBERTY) \
 			--inserted "scan_out*" --patch $(ECO_BUILD)/patch.tcl --report $(ECO_BUILD)/reports/cones.json)
 
-# Placement of the patch on a copy of 1.0's final database, then repair and
-# global routing of the changed nets
+# Placement of the patch on a copy of 1.0's final database, then repair of
+# the changed nets
 eco-place: eco-cones
 	$(call eco_stage,place,$(BUILD)/6_final.odb $(BUILD)/reports/scan_chains.order $(ECO_BUILD)/patch.tcl eco/eco.tcl eco/common.tcl eco/regfile_ties.tcl flow/clock_trace.tcl $(FLOW_COMMON) $(CONSTRAINTS),, \
 		BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) $(OPENROAD) eco/eco.tcl)
 
-eco-grt: eco-place
-	$(call eco_stage,grt,$(ECO_BUILD)/7_0_eco_placed.odb eco/eco_grt.tcl eco/common.tcl $(FLOW_COMMON) $(CONSTRAINTS),, \
-		BUILD=$(ECO_BUILD) $(OPENROAD) eco/eco_grt.tcl)
+eco-repair: eco-place
+	$(call eco_stage,repair,$(ECO_BUILD)/7_0_eco_placed.odb eco/eco_repair.tcl eco/common.tcl $(FLOW_COMMON) $(CONSTRAINTS),, \
+		BUILD=$(ECO_BUILD) $(OPENROAD) eco/eco_repair.tcl)
 
-eco-route: eco-grt
-	$(call eco_stage,route,$(ECO_BUILD)/7_1_eco_grt.odb eco/eco_route.tcl $(FLOW_COMMON),, \
+# Global and detailed routing of the changed nets in a scratch database where
+# every other net is held as special wires, then their routes spliced into
+# the ECO's DEF
+eco-route: eco-repair
+	$(call eco_stage,route,$(ECO_BUILD)/7_1_eco_repaired.def eco/eco_route.tcl eco/def_rects.py eco/splice_def.py eco/eco_def.tcl $(FLOW_COMMON),, \
 		BUILD=$(ECO_BUILD) $(OPENROAD) eco/eco_route.tcl && \
+		python3 eco/splice_def.py $(ECO_BUILD)/7_1_eco_repaired.def $(ECO_BUILD)/7_2_eco_scratch.def \
+			$(ECO_BUILD)/reports/eco_rerouted_nets.txt $(ECO_BUILD)/7_2_eco_route.def && \
+		BUILD=$(ECO_BUILD) $(OPENROAD) eco/eco_def.tcl && \
 		BUILD=$(ECO_BUILD) EXTRACT_STAGE=6_4_eco $(OPENROAD) flow/extract.tcl)
 
 # Fill, GDS and views with 1.0's own scripts, on the ECO's folder
@@ -377,8 +383,26 @@ signoff-eco: eco-views
 	cat $(ECO_SIGNOFF_LOG); \
 	exit $$status
 
+# The ECO's own checks, each on a bad input: a patch with one gate dropped, a
+# register-file slew limit of 10 ps and a missing SPEF, a max delay raised past
+# the limit
+.PHONY: eco-selftests
+eco-selftests: eco-cones
+	python3 eco/cones.py --old $(BUILD)/6_final.v --new $(ECO_BUILD)/1_synth.v --liberty $(ECO_LIBERTY) \
+		--inserted "scan_out*" --patch $(ECO_BUILD)/selftest_patch.tcl --report $(ECO_BUILD)/reports/selftest_cones.json \
+		--selftest 0 > $(ECO_BUILD)/logs/cones_selftest.log 2>&1; test $$? -eq 1
+	ODB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/views/achillea_lin_SS.spef SPEF_FF=$(BUILD)/views/achillea_lin_FF.spef \
+		sh scripts/regfile_slew.sh --selftest
+	python3 scripts/max_delay.py signoff/achillea_lin.limits.toml $(BUILD)/views/achillea_lin_func.sdc --selftest
+
 own-checks-eco:
 	RELEASE=1.1 DESIGN_JSON=eco/design.json OWN_CHECKS_OUT=build/own_checks_eco \
 		FOUR_STATE_OUT=build/own_checks_eco_four_state BENCH_RUN_OUT=build/own_checks_eco_bench \
 		ODB=$(ECO_BUILD)/6_final.odb SPEF_SS=$(ECO_BUILD)/views/achillea_lin_SS.spef \
 		SPEF_FF=$(ECO_BUILD)/views/achillea_lin_FF.spef VIEWS=$(ECO_BUILD)/views sh scripts/own_checks.sh
+
+# Layout picture of release 1.1, with the ECO's new cells marked
+ECO_MARKS = ^(eco11_|u_packet\.u_registers\.(select_)?count_q)
+eco-picture: eco-gds
+	klayout -zz -r flow/gds_picture.py -rd gds=$(ECO_BUILD)/6_final.gds -rd out=doc/layout_1_1.png \
+		-rd marks='$(ECO_MARKS)' -rd mark_title="cells added by the 1.1 ECO"

@@ -419,7 +419,6 @@ def main():
         if new_values.get(net) != old_values.get(old_sinks[old_key]):
             changed.append((name, pin, net, old_key))
     removed_registers = sorted(old_sequential - paired_old)
-    print(f"cones: {len(changed)} changed points: {[f'{name}/{pin}' for name, pin, _, _ in changed[:12]]}")
 
     # Copy the cones
     net_map = {}

@@ -1,5 +1,5 @@
 # Release 1.1 ECO, placement: the patch from eco/cones.py on a copy of release
-# 1.0's final database. eco/eco_grt.tcl repairs and routes it globally.
+# 1.0's final database. eco/eco_repair.tcl repairs the changed nets.
 
 source flow/common.tcl
 source flow/clock_trace.tcl

@@ -1,5 +1,6 @@
 # Routed layout picture from the GDS: macros, standard-cell density by unit, labels
 # klayout -zz -r flow/gds_picture.py -rd gds=6_final.gds -rd out=PICTURE.png [-rd width=1000]
+#   [-rd marks=REGEX -rd mark_title=TEXT]  (instances to mark, such as an ECO's new cells)
 
 import os
 import re
@@ -8,6 +9,9 @@ from collections import Counter
 import pya
 
 width = int(globals().get("width", 1000))
+marks = re.compile(globals()["marks"]) if globals().get("marks") else None
+mark_title = globals().get("mark_title", "marked cells")
+marked = []
 lef_folder = globals().get("lefs", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
 
 # Units and their colours, as in the placement map
@@ -72,6 +76,9 @@ for inst in top.each_inst():
             square = pya.DBox(column * tile, row * tile, (column + 1) * tile, (row + 1) * tile)
             used[row][column] += (square & box).area()
 
+    if marks and inst.prop_id and marks.match(str(inst.property(1))):
+        marked.append(box)
+
     match = unit_pattern.match(str(inst.property(1))) if inst.prop_id else None
     if match:
         unit = next(group for group in match.groups() if group)
@@ -122,6 +129,13 @@ for row in range(rows):
 macro_layer = layer_for("macro", 0x5d6d7e, 0x1b2631)
 for box in macros:
     canvas.shapes(macro_layer).insert(box)
+# Marked cells, each drawn 1.6 um wide so that one cell shows
+mark_layer = layer_for("mark", 0xff0000, 0x800000)
+for box in marked:
+    centre = box.center()
+    canvas.shapes(mark_layer).insert(pya.DBox(centre.x - 0.8, centre.y - 0.8, centre.x + 0.8, centre.y + 0.8))
+if marks and not marked:
+    raise RuntimeError(f"no instance matches {marks.pattern} in {gds}")
 outline_layer = layer_for("outline", 0x000000)
 canvas.shapes(outline_layer).insert(pya.DPath([die.p1, pya.DPoint(die.right, die.bottom), die.p2,
                                                 pya.DPoint(die.left, die.top), die.p1], 0.4))
@@ -144,6 +158,8 @@ def label(text, x, y, layer=text_layer, right=False):
 swatch = 3.0
 gap = 1.0
 entries = [(colours[unit], titles[unit]) for unit in colours] + [(None, "register file")]
+if marked:
+    entries.append((0xff0000, f"{mark_title} ({len(marked)})"))
 x = die.left
 y = die.bottom - 2.5 * swatch
 for colour, title in entries:
@@ -151,7 +167,7 @@ for colour, title in entries:
     if x + needed > die.right:
         x = die.left
         y -= 2 * swatch
-    layer = macro_layer if colour is None else layer_for(f"key_{title}", colour)
+    layer = macro_layer if colour is None else (mark_layer if colour == 0xff0000 else layer_for(f"key_{title}", colour))
     canvas.shapes(layer).insert(pya.DBox(x, y, x + swatch, y + swatch))
     x += swatch + gap + label(title, x + swatch + gap, y) + 2 * swatch
 

@@ -1,5 +1,6 @@
-# Release 1.1 ECO, repair and global routing of the nets that the ECO changed.
-# Every other net keeps its 1.0 wires and guides.
+# Release 1.1 ECO, repair of the nets that the ECO changed. Every other net
+# keeps its 1.0 wires; the changed nets lose theirs and are routed again by
+# eco/eco_route.tcl.
 
 source flow/common.tcl
 source eco/common.tcl
@@ -30,21 +31,6 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 set pins_before [net_pins]
-
-# The router takes a net as changed when a pin of it is connected in this
-# session, so one pin of each is connected again
-global_route -start_incremental
-dict for {name value} $changed {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
 
 proc is_new {inst} {
     global start
@@ -205,7 +191,7 @@ if {[llength $moved]} {
     exit 1
 }
 
-# The changed nets lose their wires and are routed again
+# The changed nets lose their wires
 dict for {name value} [changed_nets $pins_before] {
     dict set changed $name 1
 }
@@ -224,12 +210,11 @@ dict for {name value} $changed {
     incr rerouted
 }
 close $handle
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 check_placement -verbose
 global_connect
 
-estimate_parasitics -global_routing
-sta::redirect_file_begin $reports/eco_grt_slack.txt
+estimate_parasitics -placement
+sta::redirect_file_begin $reports/eco_repair_slack.txt
 report_design_area
 report_tns -digits 1
 report_wns -digits 1
@@ -237,8 +222,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 1
 sta::redirect_file_end
-report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/eco_grt_setup_ss.txt
-report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/eco_grt_hold_ff.txt
+report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/eco_repair_setup_ss.txt
+report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/eco_repair_hold_ff.txt
 
 set file [open $reports/eco_repair.txt w]
 puts $file "Buffers for slew: [expr {[llength $repair_cells] - [llength $hold_cells]}]"
@@ -249,6 +234,7 @@ foreach inst $repair_cells {
 }
 close $file
 puts [exec cat $reports/eco_repair.txt]
-puts [exec cat $reports/eco_grt_slack.txt]
+puts [exec cat $reports/eco_repair_slack.txt]
 
-write_db $build/7_1_eco_grt.odb
+write_db $build/7_1_eco_repaired.odb
+write_def $build/7_1_eco_repaired.def
