@@ -339,7 +339,7 @@ eco-route: eco-repair
 	$(call eco_stage,route,$(ECO_BUILD)/7_1_eco_repaired.def eco/eco_route.tcl eco/def_rects.py eco/splice_def.py eco/eco_def.tcl $(FLOW_COMMON),, \
 		BUILD=$(ECO_BUILD) $(OPENROAD) eco/eco_route.tcl && \
 		python3 eco/splice_def.py $(ECO_BUILD)/7_1_eco_repaired.def $(ECO_BUILD)/7_2_eco_scratch.def \
-			$(ECO_BUILD)/reports/eco_rerouted_nets.txt $(ECO_BUILD)/7_2_eco_route.def && \
+			$(ECO_BUILD)/reports/eco_routed_nets.txt $(ECO_BUILD)/7_2_eco_route.def && \
 		BUILD=$(ECO_BUILD) $(OPENROAD) eco/eco_def.tcl && \
 		BUILD=$(ECO_BUILD) EXTRACT_STAGE=6_4_eco $(OPENROAD) flow/extract.tcl)
 

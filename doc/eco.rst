@@ -90,19 +90,30 @@ configuration names exactly those cells as removed.
 - puts a BUFx4f after each register file's write-mask tie cell, the only
   register-file inputs over the macro's own transition limit of 227 ps in
   1.0 (up to 369 ps at SS; every other input was under 150 ps);
-- repairs slew, capacitance and hold on the nets that it changed, with
-  every other net and every 1.0 cell dont_touch, using the flow's
-  constraints, in which ``scan_en`` is free so that the new scan hops are
-  timed for hold;
+- puts the new loads of a 1.0 net behind a BUFx4f beside the net's
+  driver where they lie more than 10 um from it or number four or more, so
+  that the 1.0 net gains one pin and a short stub. The first placement
+  without it gave the inverters in front of the ``ddc_overrange`` ports a
+  wire across the block to the counters, and those ports missed setup by
+  up to 40 ps at SS (placement estimate);
+- repairs slew and hold on the nets that it changed (``eco/eco_repair.tcl``)
+  with the flow's constraints, in which ``scan_en`` is free so that the new
+  scan hops are timed for hold, by buffers and delay cells of its own; no
+  1.0 cell is resized;
 - removes the wires of every net whose pins changed, clock leaves and scan
-  links included, and routes those nets again, globally and in detail,
-  with the other nets' wires kept as they are; the fill is placed again.
+  links included, and routes those nets again (``eco/eco_route.tcl``).
 
-In the first full pass of 1.0's route-3, an incremental reroute stopped on
-DRT-1231 (a pin without access point) on a cell that it had not touched. If
-that happens here, the fallback is 1.0's own: remove every signal wire and
-route the whole block again from new guides (about 1.5 hours), which the
-``frozen`` check allows, since it keeps no wires.
+The detailed router reroutes every net that it reads, whether it has wires
+or not, and the first try of the ECO had it work through the whole block as
+in a full route (22 GB, about an hour on four threads). So the changed nets
+are routed in a scratch database read from the ECO's DEF, in which every
+other signal net is made special, with its wires turned into special wires
+(segments with their widths and end extensions, vias, and the router's
+patches, whose offsets come from the DEF). Both routers leave special
+wires alone and route around them. ``eco/splice_def.py`` then replaces the
+changed nets' entries in the ECO's DEF with their routed entries, after
+checking that their connections are the same, and ``eco/eco_def.tcl`` reads
+the result as the routed database. The final stage places the fill again.
 
 The final stage, the GDS and the views of 1.1 use 1.0's scripts on the ECO's
 build folder.

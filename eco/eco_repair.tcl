@@ -37,9 +37,10 @@ proc is_new {inst} {
     return [expr {![dict exists $start [$inst getName]]}]
 }
 
-# A buffer that takes the given loads off their net, placed at their mean
+# A buffer that takes the given loads off their net, placed at their mean or
+# at the given instance
 set repair_index 0
-proc buffer_loads {net loads master} {
+proc buffer_loads {net loads master {beside ""}} {
     global block db repair_index
     set name eco11_repair_$repair_index
     incr repair_index
@@ -56,7 +57,12 @@ proc buffer_loads {net loads master} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
-    $buffer setLocation [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]
+    if {$beside ne ""} {
+        lassign [centre $beside] xs ys
+        $buffer setLocation $xs $ys
+    } else {
+        $buffer setLocation [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]
+    }
     $buffer setPlacementStatus PLACED
     return $buffer
 }
@@ -82,6 +88,56 @@ proc slow_pins {threshold} {
     return $result
 }
 
+# A 1.0 net that the patch gives new loads far away, or four or more, keeps
+# its own timing: the new loads go behind a buffer beside the net's driver,
+# so that the net gains one pin and a short stub. Without it, the counters'
+# flags loaded the inverters before the ddc_overrange ports, whose budget
+# leaves 350 ps inside the block, with wires across the block, and those ports
+# missed setup by up to 40 ps at SS (placement estimate).
+set far [expr {10 * $dbu}]
+set repair_cells {}
+set isolated 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver ne "" && [is_new $driver]} {
+        continue
+    }
+    if {$driver eq "" && [llength [$net getBTerms]] == 0} {
+        continue
+    }
+    set loads {}
+    set reach 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_new [$iterm getInst]] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+            lappend loads $iterm
+            if {$driver ne ""} {
+                lassign [centre $driver] dx dy
+                lassign [centre [$iterm getInst]] lx ly
+                set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
+            }
+        }
+    }
+    if {[llength $loads] >= 4 || ([llength $loads] > 0 && $reach > $far)} {
+        lappend repair_cells [buffer_loads $net $loads BUFx4f_ASAP7_75t_R $driver]
+        incr isolated
+    }
+}
+if {[llength $repair_cells]} {
+    legalize $repair_cells
+}
+puts "eco: $isolated 1.0 nets have their new loads behind a buffer"
+dict for {name value} [changed_nets $pins_before] {
+    dict set changed $name 1
+}
+
 # Slew: the standard cells' default_max_transition is 320 ps. A changed net
 # with a load over 288 ps and at least four new loads has them moved behind
 # a buffer, so that the 1.0 loads see the net as it was. With fewer new loads
@@ -90,7 +146,6 @@ proc slow_pins {threshold} {
 # extraction, so such nets are only listed here and judged after routing.
 estimate_parasitics -placement
 set threshold 288.0
-set repair_cells {}
 set buffered [dict create]
 foreach entry [slow_pins $threshold] {
     lassign $entry iterm net slew
@@ -225,8 +280,17 @@ sta::redirect_file_end
 report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/eco_repair_setup_ss.txt
 report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/eco_repair_hold_ff.txt
 
+set handle [open $reports/eco_new_cells.txt w]
+foreach inst [$block getInsts] {
+    if {[is_new $inst]} {
+        puts $handle [$inst getName]
+    }
+}
+close $handle
+
 set file [open $reports/eco_repair.txt w]
-puts $file "Buffers for slew: [expr {[llength $repair_cells] - [llength $hold_cells]}]"
+puts $file "Buffers in front of new loads on 1.0 nets: $isolated"
+puts $file "Buffers for slew: [expr {[llength $repair_cells] - [llength $hold_cells] - $isolated}]"
 puts $file "Delay cells for hold: [llength $hold_cells]"
 puts $file "Nets routed again: $rerouted"
 foreach inst $repair_cells {

@@ -21,13 +21,13 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# A net's wire as special wires: segments with their width and end
-# extensions, vias and patches, decoded path by path. The decoder gives Tcl no
-# patch offsets, so they come from the DEF, in the same order.
+# A net's wire as shapes: segments with their width and end extensions,
+# vias and patches, decoded path by path. The decoder gives Tcl no patch
+# offsets, so they come from the DEF, in the same order.
 exec python3 eco/def_rects.py $build/7_1_eco_repaired.def $build/7_1_eco_rects.tcl
 source $build/7_1_eco_rects.tcl
 
-proc wire_to_special {net} {
+proc wire_shapes {net} {
     global rects
     set wire [$net getWire]
     set patches {}
@@ -35,13 +35,12 @@ proc wire_to_special {net} {
         set patches [dict get $rects [$net getName]]
     }
     set patch 0
-    set special [odb::dbSWire_create $net ROUTED]
+    set shapes {}
     set decoder [odb::new_dbWireDecoder]
     $decoder begin $wire
     set previous ""
     set layer ""
     set width 0
-    set shapes 0
     while {1} {
         set opcode [$decoder next]
         if {$opcode == $odb::dbWireDecoder_END_DECODE} {
@@ -74,27 +73,24 @@ proc wire_to_special {net} {
                     if {$py == $y} {
                         set left [expr {$px < $x ? $px - $pext : $x - $extension}]
                         set right [expr {$px < $x ? $x + $extension : $px + $pext}]
-                        odb::dbSBox_create $special $layer $left [expr {$y - $half}] $right [expr {$y + $half}] NONE
+                        lappend shapes [list box $layer $left [expr {$y - $half}] $right [expr {$y + $half}]]
                     } else {
                         set bottom [expr {$py < $y ? $py - $pext : $y - $extension}]
                         set top [expr {$py < $y ? $y + $extension : $py + $pext}]
-                        odb::dbSBox_create $special $layer [expr {$x - $half}] $bottom [expr {$x + $half}] $top NONE
+                        lappend shapes [list box $layer [expr {$x - $half}] $bottom [expr {$x + $half}] $top]
                     }
-                    incr shapes
                 }
                 set previous [list $x $y $extension]
             } \
             $odb::dbWireDecoder_VIA {
                 lassign $previous x y
-                odb::dbSBox_create $special [$decoder getVia] $x $y NONE
+                lappend shapes [list via [$decoder getVia] $x $y]
                 set layer [$decoder getLayer]
-                incr shapes
             } \
             $odb::dbWireDecoder_TECH_VIA {
                 lassign $previous x y
-                odb::dbSBox_create $special [$decoder getTechVia] $x $y NONE
+                lappend shapes [list via [$decoder getTechVia] $x $y]
                 set layer [$decoder getLayer]
-                incr shapes
             } \
             $odb::dbWireDecoder_RECT {
                 if {$patch >= [llength $patches]} {
@@ -104,9 +100,8 @@ proc wire_to_special {net} {
                 lassign $previous x y
                 lassign [lindex $patches $patch] dx1 dy1 dx2 dy2
                 incr patch
-                odb::dbSBox_create $special [$decoder getLayer] [expr {$x + $dx1}] [expr {$y + $dy1}] \
-                    [expr {$x + $dx2}] [expr {$y + $dy2}] NONE
-                incr shapes
+                lappend shapes [list box [$decoder getLayer] [expr {$x + $dx1}] [expr {$y + $dy1}] \
+                    [expr {$x + $dx2}] [expr {$y + $dy2}]]
             }
     }
     odb::delete_dbWireDecoder $decoder
@@ -114,12 +109,82 @@ proc wire_to_special {net} {
         puts "Error: net [$net getName] has [llength $patches] patches in its DEF entry and $patch in its wire"
         exit 1
     }
-    odb::dbWire_destroy $wire
-    $net setSpecial
     return $shapes
 }
 
+proc make_special {net shapes} {
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape kind via x y
+            odb::dbSBox_create $special $via $x $y NONE
+        } else {
+            lassign $shape kind layer x1 y1 x2 y2
+            odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 NONE
+        }
+    }
+    odb::dbWire_destroy [$net getWire]
+    $net setSpecial
+}
+
+# New cells may sit where 1.0 had fill under a net's first-metal wire or via.
+# Such a net is routed again too, since held it would short the new pins.
+set bin [expr {2 * [$block getDbUnitsPerMicron]}]
+set new_boxes [dict create]
+set handle [open $reports/eco_new_cells.txt]
+while {[gets $handle name] >= 0} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        puts "Error: new cell $name is not in the DEF"
+        exit 1
+    }
+    set box [$inst getBBox]
+    set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+        for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+            dict lappend new_boxes "$bx $by" $entry
+        }
+    }
+}
+close $handle
+
+proc over_new_cell {shapes} {
+    global new_boxes bin
+    foreach shape $shapes {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape kind via x y
+            if {[[$via getBottomLayer] getName] ne "M1"} {
+                continue
+            }
+            set x1 [expr {$x - 20}]
+            set y1 [expr {$y - 20}]
+            set x2 [expr {$x + 20}]
+            set y2 [expr {$y + 20}]
+        } else {
+            lassign $shape kind layer x1 y1 x2 y2
+            if {[$layer getName] ne "M1"} {
+                continue
+            }
+        }
+        for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+            for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+                if {![dict exists $new_boxes "$bx $by"]} {
+                    continue
+                }
+                foreach box [dict get $new_boxes "$bx $by"] {
+                    lassign $box cx1 cy1 cx2 cy2
+                    if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
 set held 0
+set released 0
 set shapes 0
 set unrouted {}
 foreach net [$block getNets] {
@@ -132,14 +197,27 @@ foreach net [$block getNets] {
         }
         continue
     }
-    incr shapes [wire_to_special $net]
+    set net_shapes [wire_shapes $net]
+    if {[over_new_cell $net_shapes]} {
+        odb::dbWire_destroy [$net getWire]
+        dict set changed [$net getName] 1
+        incr released
+        continue
+    }
+    make_special $net $net_shapes
+    incr shapes [llength $net_shapes]
     incr held
 }
 if {[llength $unrouted]} {
     puts "Error: [llength $unrouted] nets outside the ECO have no wires: [lrange $unrouted 0 9]"
     exit 1
 }
-puts "eco: $held nets held as special wires ($shapes shapes), [dict size $changed] nets to route"
+puts "eco: $held nets held as special wires ($shapes shapes), [dict size $changed] nets to route, $released of them over new cells"
+set handle [open $reports/eco_routed_nets.txt w]
+dict for {name value} $changed {
+    puts $handle $name
+}
+close $handle
 
 # The flow's layer adjustments, as in the first global route
 set_global_routing_layer_adjustment M2 0.5
