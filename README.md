@@ -44,7 +44,15 @@ not measure, the same latency at every lane phase, stays open.
   157 ps to this (`runs/latency_band.rst`).
 - **CI** (`bash .ci/run`, which runs `make ci`) passed on the release
   commit `b7072fd` from a clean clone with an empty HOME in 38 minutes on
-  4 threads, beside the release run of the sign-off command.
+  4 threads, beside the release run of the sign-off command. It now also
+  runs the function checks of release 1.1 on the patched sources.
+- **Release 1.1** (overrange counters, `ID` version 2, register-file input
+  transitions) is **not made**: its patch, bench, review, ECO scripts and
+  sign-off configuration are in place and the patch is proved equal to the
+  new RTL on the placed database, but the ECO's detailed route of the
+  changed nets had not converged when this session ended, so there is no
+  routed 1.1 database and no 1.1 sign-off (section Release 1.1 below,
+  `runs/eco_1.rst`).
 
 **RTL freeze**: the RTL of commit `da9cd2d` is frozen; every routed run is
 built from it. An RTL change needs a reason from a report, a review or a
@@ -101,7 +109,50 @@ passed. The commits after `b7072fd` change documents only.
 |---|---|---|
 | latency at every lane phase (`latency_band`, own check) | band of 18.5 ps at SS (1.9% of phases) and 5.6 ps at FF, route-4 | the 16 ps step of the crossing's clock chain, the decision point's move between SS and FF, and the core skew limit (`runs/latency_band.rst`) |
 
+## Release 1.1
+
+Release 1.1 is a functional ECO on release 1.0, as the specification's
+section Release 1.1 and the interface document give it: a saturating 16-bit
+counter of overrange cycles per lane at `0x0014+L` (`OVR_COUNT`), cleared
+with the lane's overrange bit in `STICKY`; `ID` reads 4C494E02; and every
+register-file input within the macro's own `default_max_transition` of
+227 ps. Release 1.0's RTL, bench and flow scripts are unchanged, so
+`make signoff` still rebuilds 1.0 as before.
+
+| part | where | state |
+|---|---|---|
+| RTL and bench patches | `eco/rtl.patch`, `eco/bench.patch`, applied to a copy by `make eco-source` | done; sign-off bench 19 of 19 runs pass on the patched RTL, coverage 100% lines and branches, mutants 27 of 30 and 20 of 20, no survivor in the new logic |
+| review | `doc/design_review.rst`, Review of release 1.1 | done, 12 findings, each answered in the documents or the plan |
+| functional patch | `eco/cones.py`, `make eco-cones` | 494 gates and 65 flops added, 95 gates removed, 12 read-register bits by OR patch; the patch's synthesized count is 839 cells |
+| placement, scan, clock taps, repair | `eco/eco.tcl`, `eco/regfile_ties.tcl`, `eco/eco_repair.tcl` | done: no 1.0 cell moved, 65 flops in chain 4 on 33 leaves, 24 write-mask ties, 181 load buffers, 5 hold cells |
+| equivalence, structure, size | `signoff run signoff/achillea_lin_eco.toml --only equiv,frozen,structure,size` on the placed database | PASS; `frozen` failed only on the removed gates and new registers, which the configuration now lists |
+| routing of the changed nets | `eco/eco_route.tcl`, `eco/splice_def.py`, `eco/eco_def.tcl` | **open**: 1,161 nets; the detailed route with every other net held as special wires fell from 6,168 to 111 violations in eleven passes and had not converged |
+| fill, GDS, views, sign-off | `make signoff-eco` (1.0's final stage and view scripts on the ECO's folder) | **not run** |
+| ECO targets | `signoff/achillea_lin_eco.toml`, stated before the first detailed route | no 1.0 cell moved (met at placement), cells added at most 1,678 (769 at repair), nets rerouted at most 1,500 (not yet measured) |
+
+The register-file input transitions were measured on 1.0's final database
+(`scripts/regfile_slew.sh`): 320 of 2,304 pins at each corner are over
+227 ps, all of them write masks of five top-row register files held by one
+tie cell over 20 to 41 um of wire (236 to 369 ps); every other input is
+under 150 ps. The ECO gives the eight macros whose tie lies more than 15 um
+away three more tie cells; that is placed but not routed or measured.
+
+The sign-off's `max_delays_ns` figure reads 1.6 while the longest
+`set_max_delay` in both sign-off modes is 1.0 ns. The command's own parsed
+constraints hold 0.6 ns and 1.0 ns only, so the figure is their sum, not the
+longest; no constraint carries 1.6. `signoff/pending` lists it with a reason
+that starts with `tool:`, and `scripts/max_delay.py` stands in (longest
+1.0 ns in both modes on route-4's views).
+
 ## Open items
+
+- Release 1.1: the detailed route of the ECO's changed nets
+  (`runs/eco_1.rst`), then the final stage, GDS, views, `make signoff-eco`
+  from a clean checkout, the ECO targets (nets rerouted), the layout picture
+  of 1.1 with the new cells marked (`make eco-picture`) and the `--release`
+  run on its configuration. The register-file input transitions of 1.1 are
+  not measured.
+- The sign-off's `max_delays_ns` figure (tool row in `signoff/pending`).
 
 - The latency band, open and listed in `signoff/pending`: 2.9 to 18.5 ps
   at SS (1.9% of phases at most) and 3.7 to 5.6 ps at FF on route-4,
@@ -183,6 +234,7 @@ simulation are in `runs/route_4.rst`, and its worst paths by group in
 | `doc/` | specification, interface, design review, layout pictures |
 | `runs/` | run table, the record of each run that decided something, and the recorded sign-off figures |
 | `tests/cases/` | generated vectors and the bad inputs of the project's own checks |
+| `eco/` | release 1.1: RTL and bench patches, the patched design description, and the ECO scripts from the functional patch to the routed database |
 
 ## Own checks
 
@@ -202,7 +254,10 @@ statistics ones also in CI).
 | `tb/phase/run.sh phase` | latency over randomized lane phases with a synchronizer model that takes the measured offsets | the RTL synchronizer, unreadable or missing offsets |
 | `scripts/view_compare.sh` | timing models against flat timing at every port, both modes, SS and FF (5 ps) | a model of the wrong corner, a moved setup arc |
 | `scripts/design_stats.tcl` | utilization (cells and macros over the core) and SLVT share (32%) | every cell swapped to SLVT, an empty block, a file that is no database |
-| `scripts/own_checks.sh` | runs the above on the routed block | a missing database |
+| `scripts/regfile_slew.sh` | every register-file input's transition at SS and FF against the macro Liberty's own limit (release 1.1) | a limit of 10 ps, a missing SPEF |
+| `scripts/max_delay.py` | the longest `set_max_delay` of each mode's written constraints against the limit (release 1.1) | a copy with one bound doubled |
+| `eco/cones.py` | the patched netlist equals the new one on patterns that the matching never saw | a patch with one gate dropped |
+| `scripts/own_checks.sh` | runs the above on the routed block (`RELEASE=1.1` adds the two release 1.1 checks) | a missing database |
 
 ## Tools
 
@@ -225,6 +280,9 @@ signed off.
 | `make worst-paths` | the ten worst setup endpoints at SS and hold endpoints at FF of each path group |
 | `make picture` | the layout picture `doc/layout.png` from the GDS |
 | `python3 model/synthetic_adc.py` | calibration convergence on the synthetic sub-ADC |
+| `make eco-source`, `make eco-synth`, `make eco-cones` | release 1.1: the patched copy of the sources, its synthesis with 1.0's settings, the functional patch |
+| `make eco-place`, `make eco-repair`, `make eco-route`, `make eco-views` | release 1.1: the ECO on 1.0's final database, which make rebuilds first when `build/` is empty, to the views |
+| `make signoff-eco`, `make eco-selftests`, `make eco-picture` | release 1.1: its sign-off with the own checks, the ECO checks' bad inputs, the layout picture with the new cells marked |
 
 Each stage reruns only when the content of its inputs changes. `build/` may be
 a link to a cache folder. The whole flow takes about two and a half hours
