@@ -6,7 +6,8 @@ specification's Release 1.1) into route-4's final database with the scripts in
 ``eco/`` (method in the ECO document), on 4 threads in the working build,
 whose 1.0 stages equal route-4's. Release 1.0's database was also rebuilt
 from a clean checkout with an empty ``build/`` at ``2082ffd`` (8 threads,
-synthesis to the final stage in 2 hours). **ECO-1 did not reach a routed
+synthesis to the final stage in about 2 hours, detailed routing 4,503 s):
+its final netlist and DEF equal route-4's byte for byte. **ECO-1 did not reach a routed
 database in this session**: the detailed route of the changed nets had not
 converged when the session's time ran out, so there is no final database,
 GDS, views or sign-off run of release 1.1, and no clean-checkout sign-off of
@@ -102,18 +103,35 @@ try    method                                               outcome
        of the changed nets                                  129, 122, 111 violations in the first eleven
                                                             passes; stopped
 4      try 3 with the load buffers (1,161 nets) and nets    no held net had first-metal shapes over a new
-       over new cells routed again                          cell; first pass 6,569 violations; see below
+       over new cells routed again                          cell; 6,569, 1,584, 1,196, 408, 272, 200,
+                                                            168, 158, 143, 134, 119, 114 violations in
+                                                            the first twelve passes; still running when
+                                                            the session ended
 =====  ===================================================  ===========================================
 
 Try 1 showed that the detailed router reroutes every net it reads, so an
-ECO on this block needs the held-wire method of tries 3 and 4. The slow
-tail of tries 3 and 4 is not explained yet. One cause that fits it is that
-the router chooses the access points of the changed pins on their own,
-while the held nets' vias on neighbouring pins were placed for the access
-points of 1.0; a conflict between the two cannot be mended by rerouting
-the changed nets alone. The next step is to read the violations' report
-and release the held nets at the violations, which the budget of 1,500
-rerouted nets leaves room for.
+ECO on this block needs the held-wire method of tries 3 and 4. A copy of
+try 4 stopped after three passes wrote the violations' report:
+
+::
+
+    1,196 violations: 482 Lef58EolKeepOut, 447 Short, 126 Metal Spacing,
+    89 Lef58SpacingEndOfLine, 26 Recheck, 16 Lef58CutSpacingTable, 10 Cut Short
+    on M2 873, M3 216, M4 63, and 41 on the upper layers and cuts
+
+    changed net against held net:   404 Short, 362 EolKeepOut, 56 Spacing, 54 EndOfLine
+    changed net against changed net: 108 EolKeepOut, 31 EndOfLine, 29 Short
+    changed net against VDD or VSS:  60 Spacing, 14 Short
+
+Two thirds of them are a changed net against a held net, mostly on M2 in
+boxes the size of a via's landing (for example 46 x 18 nm), and 429 held
+nets take part. That fits the router choosing the access points of the
+changed pins afresh, while the held nets' wires next to those pins were
+laid for 1.0's access points, so the changed nets alone cannot be routed
+around them. The next step is to release the held nets that the remaining
+violations name after about ten passes, route them with the changed nets,
+and repeat; at 114 violations after twelve passes that should be far fewer
+than 429 nets, within the budget of 1,500 rerouted nets (1,161 so far).
 
 Register-file input transitions on 1.0
 --------------------------------------
