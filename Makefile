@@ -337,7 +337,10 @@ eco-repair: eco-place
 # the ECO's DEF
 eco-route: eco-repair
 	$(call eco_stage,route,$(ECO_BUILD)/7_1_eco_repaired.def eco/eco_route.tcl eco/def_rects.py eco/splice_def.py eco/eco_def.tcl $(FLOW_COMMON),, \
-		BUILD=$(ECO_BUILD) $(OPENROAD) eco/eco_route.tcl && \
+		for round in 1 2 3; do \
+			BUILD=$(ECO_BUILD) ECO_ROUND=$$round $(OPENROAD) eco/eco_route.tcl; result=$$?; \
+			[ $$result -eq 3 ] || break; \
+		done; [ $$result -eq 0 ] && \
 		python3 eco/splice_def.py $(ECO_BUILD)/7_1_eco_repaired.def $(ECO_BUILD)/7_2_eco_scratch.def \
 			$(ECO_BUILD)/reports/eco_routed_nets.txt $(ECO_BUILD)/7_2_eco_route.def && \
 		BUILD=$(ECO_BUILD) $(OPENROAD) eco/eco_def.tcl && \

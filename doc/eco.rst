@@ -115,6 +115,14 @@ changed nets' entries in the ECO's DEF with their routed entries, after
 checking that their connections are the same, and ``eco/eco_def.tcl`` reads
 the result as the routed database. The final stage places the fill again.
 
+With the changed nets alone, the route came down to about a hundred
+violations and stalled there: most are a changed net against a held net at a
+pin, where the held wire was laid beside 1.0's access point and the router
+now reaches the pin at another. So the route runs in up to three rounds. A
+round before the last stops after twelve passes, and the held nets that its
+violations name are routed with the changed nets in the next round, from a
+fresh scratch database.
+
 The final stage, the GDS and the views of 1.1 use 1.0's scripts on the ECO's
 build folder.
 

@@ -21,6 +21,19 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
+# Held nets that an earlier round's violations named are routed too
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set last_round 3
+if {$round > 1} {
+    set handle [open $reports/eco_released_nets.txt]
+    while {[gets $handle line] >= 0} {
+        dict set changed $line 1
+    }
+    close $handle
+} else {
+    close [open $reports/eco_released_nets.txt w]
+}
+
 # A net's wire as shapes: segments with their width and end extensions,
 # vias and patches, decoded path by path. The decoder gives Tcl no patch
 # offsets, so they come from the DEF, in the same order.
@@ -225,7 +238,11 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_report_file $reports/eco_congestion.rpt -verbose
 
-set route_arguments [list -output_drc $reports/eco_drt_violations.rpt -droute_end_iter 64 -verbose 1]
+# A round before the last stops after twelve passes; the held nets that
+# its violations name, mostly wires laid beside 1.0's access points of pins
+# that the changed nets now reach afresh, are routed with them next round
+set passes [expr {$round < $last_round ? 12 : 64}]
+set route_arguments [list -output_drc $reports/eco_drt_violations.rpt -droute_end_iter $passes -verbose 1]
 detailed_route {*}$route_arguments
 check_antennas -report_file $reports/eco_drt_antennas.txt
 write_def $build/7_2_eco_scratch.def
@@ -241,7 +258,29 @@ if {[file exists $reports/eco_drt_violations.rpt]} {
     }
     close $handle
 }
-puts "eco: $violations routing violations left"
+puts "eco: round $round, $violations routing violations left"
+if {$violations && $round < $last_round} {
+    set handle [open $reports/eco_drt_violations.rpt]
+    set named [regexp -all -inline {net:(\S+)} [read $handle]]
+    close $handle
+    set released {}
+    foreach {match name} $named {
+        if {$name ni {VDD VSS} && ![dict exists $changed $name] && $name ni $released} {
+            lappend released $name
+        }
+    }
+    if {[llength $released] == 0} {
+        puts "Error: the violations name no held net to release"
+        exit 1
+    }
+    set handle [open $reports/eco_released_nets.txt a]
+    foreach name $released {
+        puts $handle $name
+    }
+    close $handle
+    puts "eco: round $round releases [llength $released] held nets for the next round"
+    exit 3
+}
 if {$violations} {
     puts "Error: the detailed route of the changed nets left $violations violations"
     exit 1

@@ -102,7 +102,7 @@ something are beside this file. Cell area counts the macros, as
      - route_4.rst
    * - eco-1
      - 8b5da1c
-     - ECO placement and repair; detailed route of the changed nets not converged (114 violations after twelve passes in its fourth try)
+     - ECO placement and repair; detailed route of the changed nets not converged (114 violations after twelve passes in its fourth try; fifth try, in rounds, at round 2)
      - +14.2 (placement estimate)
      - 0
      - -12.9 (placement estimate, 1.0 paths)

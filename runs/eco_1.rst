@@ -9,7 +9,8 @@ from a clean checkout with an empty ``build/`` at ``2082ffd`` (8 threads,
 synthesis to the final stage in about 2 hours, detailed routing 4,503 s):
 its final netlist and DEF equal route-4's byte for byte. **ECO-1 did not reach a routed
 database in this session**: the detailed route of the changed nets had not
-converged when the session's time ran out, so there is no final database,
+converged when the session's time ran out (the second round of try 5 was running), so
+there is no final database,
 GDS, views or sign-off run of release 1.1, and no clean-checkout sign-off of
 it. The figures below are from the stages that ran.
 
@@ -105,8 +106,11 @@ try    method                                               outcome
 4      try 3 with the load buffers (1,161 nets) and nets    no held net had first-metal shapes over a new
        over new cells routed again                          cell; 6,569, 1,584, 1,196, 408, 272, 200,
                                                             168, 158, 143, 134, 119, 114 violations in
-                                                            the first twelve passes; still running when
-                                                            the session ended
+                                                            the first twelve passes; stopped
+5      try 4 in rounds: after twelve passes, the held       round 1 (8 threads): the same twelve passes,
+       nets that the violations name are routed with the    113 violations, 84 held nets released (1,245
+       changed nets in a fresh scratch database             nets in all); round 2 had started when the
+                                                            session ended
 =====  ===================================================  ===========================================
 
 Try 1 showed that the detailed router reroutes every net it reads, so an
@@ -128,10 +132,11 @@ boxes the size of a via's landing (for example 46 x 18 nm), and 429 held
 nets take part. That fits the router choosing the access points of the
 changed pins afresh, while the held nets' wires next to those pins were
 laid for 1.0's access points, so the changed nets alone cannot be routed
-around them. The next step is to release the held nets that the remaining
-violations name after about ten passes, route them with the changed nets,
-and repeat; at 114 violations after twelve passes that should be far fewer
-than 429 nets, within the budget of 1,500 rerouted nets (1,161 so far).
+around them. Try 5 does that: a round stops after twelve passes, and the held nets that
+its violations name are routed with the changed nets in the next round (at
+most three). Its first round released 84 held nets, which keeps the route
+within the budget of 1,500 rerouted nets stated in advance (1,245 nets).
+Whether the second round converges is not known yet.
 
 Register-file input transitions on 1.0
 --------------------------------------

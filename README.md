@@ -126,7 +126,7 @@ register-file input within the macro's own `default_max_transition` of
 | functional patch | `eco/cones.py`, `make eco-cones` | 494 gates and 65 flops added, 95 gates removed, 12 read-register bits by OR patch; the patch's synthesized count is 839 cells |
 | placement, scan, clock taps, repair | `eco/eco.tcl`, `eco/regfile_ties.tcl`, `eco/eco_repair.tcl` | done: no 1.0 cell moved, 65 flops in chain 4 on 33 leaves, 24 write-mask ties, 181 load buffers, 5 hold cells |
 | equivalence, structure, size | `signoff run signoff/achillea_lin_eco.toml --only equiv,frozen,structure,size` on the placed database | PASS; `frozen` failed only on the removed gates and new registers, which the configuration now lists |
-| routing of the changed nets | `eco/eco_route.tcl`, `eco/splice_def.py`, `eco/eco_def.tcl` | **open**: 1,161 nets; the detailed route with every other net held as special wires fell from 6,569 to 114 violations in twelve passes and had not converged; most are a changed net against a held net at a pin, so the held nets that the violations name must be released and routed too (`runs/eco_1.rst`) |
+| routing of the changed nets | `eco/eco_route.tcl`, `eco/splice_def.py`, `eco/eco_def.tcl` | **open**: 1,161 nets; the detailed route with every other net held as special wires fell from 6,569 to 114 violations in twelve passes and stalled, most of them a changed net against a held net at a pin; the route now runs in rounds that release the held nets named by the violations (84 after round 1, 1,245 nets in all), and round 2 had not finished (`runs/eco_1.rst`) |
 | fill, GDS, views, sign-off | `make signoff-eco` (1.0's final stage and view scripts on the ECO's folder) | **not run** |
 | ECO targets | `signoff/achillea_lin_eco.toml`, stated before the first detailed route | no 1.0 cell moved (met at placement), cells added at most 1,678 (769 at repair), nets rerouted at most 1,500 (not yet measured) |
 
@@ -146,9 +146,9 @@ that starts with `tool:`, and `scripts/max_delay.py` stands in (longest
 
 ## Open items
 
-- Release 1.1: the detailed route of the ECO's changed nets, which needs
-  the held nets at the remaining violations released and routed with them
-  (`runs/eco_1.rst`), then the final stage, GDS, views, `make signoff-eco`
+- Release 1.1: the detailed route of the ECO's changed nets, in rounds that
+  release the held nets at the remaining violations; round 1 ran, round 2
+  did not finish (`runs/eco_1.rst`), then the final stage, GDS, views, `make signoff-eco`
   from a clean checkout, the ECO targets (nets rerouted), the layout picture
   of 1.1 with the new cells marked (`make eco-picture`) and the `--release`
   run on its configuration. The register-file input transitions of 1.1 are
