@@ -119,6 +119,13 @@ register-file input within the macro's own `default_max_transition` of
 227 ps. Release 1.0's RTL, bench and flow scripts are unchanged, so
 `make signoff` still rebuilds 1.0 as before.
 
+Figures in this table are from run eco-1 (`runs/eco_1.rst`): bench,
+coverage, mutants, the patch, placement and the first early sign-off with
+the scripts of `b69b59a`; the repair with the load buffers at `8b5da1c`;
+the routing tries at `8b5da1c` and `01046ef`. The register-file transitions
+were measured on route-4's final database (inputs of `8889001`) with
+`scripts/regfile_slew.sh` as committed in `2f830e4`.
+
 | part | where | state |
 |---|---|---|
 | RTL and bench patches | `eco/rtl.patch`, `eco/bench.patch`, applied to a copy by `make eco-source` | done; sign-off bench 19 of 19 runs pass on the patched RTL, coverage 100% lines and branches, mutants 27 of 30 and 20 of 20, no survivor in the new logic |
@@ -154,6 +161,12 @@ that starts with `tool:`, and `scripts/max_delay.py` stands in (longest
   run on its configuration. The register-file input transitions of 1.1 are
   not measured.
 - The sign-off's `max_delays_ns` figure (tool row in `signoff/pending`).
+- Release 1.1 checks not run yet: gate-level simulation of the patched RTL
+  (the counter run adds about 68,000 cycles per netlist start), the own
+  checks on a 1.1 database (`make own-checks-eco`), and `make eco-selftests`
+  as a whole; each of its three bad-input cases was run on its own and
+  failed as it must. Net reuse in the ECO does not exclude synchronizer
+  outputs or clock-gate enables (review finding E3).
 
 - The latency band, open and listed in `signoff/pending`: 2.9 to 18.5 ps
   at SS (1.9% of phases at most) and 3.7 to 5.6 ps at FF on route-4,
