@@ -332,18 +332,17 @@ eco-repair: eco-place
 	$(call eco_stage,repair,$(ECO_BUILD)/7_0_eco_placed.odb eco/eco_repair.tcl eco/common.tcl $(FLOW_COMMON) $(CONSTRAINTS),, \
 		BUILD=$(ECO_BUILD) $(OPENROAD) eco/eco_repair.tcl)
 
-# Global and detailed routing of the changed nets in a scratch database where
-# every other net is held as special wires, then their routes spliced into
-# the ECO's DEF
+# Global and detailed routing of the nets without wires, in the ECO's own
+# database, where every other net keeps its 1.0 wires; then extraction
 eco-route: eco-repair
-	$(call eco_stage,route,$(ECO_BUILD)/7_1_eco_repaired.def eco/eco_route.tcl eco/def_rects.py eco/splice_def.py eco/eco_def.tcl $(FLOW_COMMON),, \
-		for round in 1 2 3; do \
-			BUILD=$(ECO_BUILD) ECO_ROUND=$$round $(OPENROAD) eco/eco_route.tcl; result=$$?; \
-			[ $$result -eq 3 ] || break; \
+	$(call eco_stage,route,$(ECO_BUILD)/7_1_eco_repaired.odb eco/eco_route.tcl eco/route_nets.txt $(FLOW_COMMON),, \
+		rm -f $(ECO_BUILD)/reports/eco_access_pins.txt; \
+		for try in 1 2 3; do \
+			BUILD=$(ECO_BUILD) $(OPENROAD) eco/eco_route.tcl > $(ECO_BUILD)/logs/route_try$$try.log 2>&1; result=$$?; \
+			tail -40 $(ECO_BUILD)/logs/route_try$$try.log; \
+			[ $$result -ne 0 ] && grep -q "DRT-1231" $(ECO_BUILD)/logs/route_try$$try.log || break; \
+			sed -n "s/^.ERROR DRT-1231. Pin \(.*\) does not have access point.*/\1/p" $(ECO_BUILD)/logs/route_try$$try.log >> $(ECO_BUILD)/reports/eco_access_pins.txt; \
 		done; [ $$result -eq 0 ] && \
-		python3 eco/splice_def.py $(ECO_BUILD)/7_1_eco_repaired.def $(ECO_BUILD)/7_2_eco_scratch.def \
-			$(ECO_BUILD)/reports/eco_routed_nets.txt $(ECO_BUILD)/7_2_eco_route.def && \
-		BUILD=$(ECO_BUILD) $(OPENROAD) eco/eco_def.tcl && \
 		BUILD=$(ECO_BUILD) EXTRACT_STAGE=6_4_eco $(OPENROAD) flow/extract.tcl)
 
 # Fill, GDS and views with 1.0's own scripts, on the ECO's folder

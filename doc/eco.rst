@@ -103,25 +103,21 @@ configuration names exactly those cells as removed.
 - removes the wires of every net whose pins changed, clock leaves and scan
   links included, and routes those nets again (``eco/eco_route.tcl``).
 
-The detailed router reroutes every net that it reads, whether it has wires
-or not, and the first try of the ECO had it work through the whole block as
-in a full route (22 GB, about an hour on four threads). So the changed nets
-are routed in a scratch database read from the ECO's DEF, in which every
-other signal net is made special, with its wires turned into special wires
-(segments with their widths and end extensions, vias, and the router's
-patches, whose offsets come from the DEF). Both routers leave special
-wires alone and route around them. ``eco/splice_def.py`` then replaces the
-changed nets' entries in the ECO's DEF with their routed entries, after
-checking that their connections are the same, and ``eco/eco_def.tcl`` reads
-the result as the routed database. The final stage places the fill again.
+The changed nets are routed in the ECO's own database, in which every other
+net keeps its 1.0 wires. The global router routes only the nets without
+wires and counts the other wires as used. The detailed router reads the 1.0
+wires as initial routing: its first three passes route only the nets
+without wires, and its later passes rip up and reroute only the nets inside
+a violation's region, which may be a 1.0 net beside a changed pin. Those
+1.0 nets are part of the rerouted count that the ``frozen`` check reports.
+Each pass still walks the whole block with every net loaded (about 22 GB).
 
-With the changed nets alone, the route came down to about a hundred
-violations and stalled there: most are a changed net against a held net at a
-pin, where the held wire was laid beside 1.0's access point and the router
-now reaches the pin at another. So the route runs in up to three rounds. A
-round before the last stops after twelve passes, and the held nets that its
-violations name are routed with the changed nets in the next round, from a
-fresh scratch database.
+An earlier method held every unchanged net as special wires in a scratch
+database read from the DEF, routed the changed nets there and spliced their
+wires back into the DEF. It stalled at about a hundred violations, most of
+them a changed net against a held net at a pin, because a held wire cannot
+be moved; releasing the nets that the violations named made the next round
+worse (113, then 337 violations). The run record gives the figures.
 
 The final stage, the GDS and the views of 1.1 use 1.0's scripts on the ECO's
 build folder.
