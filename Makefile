@@ -407,4 +407,4 @@ own-checks-eco:
 ECO_MARKS = ^(eco11_|u_packet\.u_registers\.(select_)?count_q)
 eco-picture: eco-gds
 	klayout -zz -r flow/gds_picture.py -rd gds=$(ECO_BUILD)/6_final.gds -rd out=doc/layout_1_1.png \
-		-rd marks='$(ECO_MARKS)' -rd mark_title="cells added by the 1.1 ECO"
+		-rd marks='$(ECO_MARKS)' -rd mark_title="1.1 ECO cells"

@@ -158,8 +158,6 @@ def label(text, x, y, layer=text_layer, right=False):
 swatch = 3.0
 gap = 1.0
 entries = [(colours[unit], titles[unit]) for unit in colours] + [(None, "register file")]
-if marked:
-    entries.append((0xff0000, f"{mark_title} ({len(marked)})"))
 x = die.left
 y = die.bottom - 2.5 * swatch
 for colour, title in entries:
@@ -176,7 +174,12 @@ y -= 2 * swatch
 for step in range(steps):
     layer = layer_for(f"logic{step}", tint(colours["logic"], 0.3 + 0.7 * step / (steps - 1)))
     canvas.shapes(layer).insert(pya.DBox(x + step * swatch, y, x + (step + 1) * swatch, y + swatch))
-label("standard-cell density, 0 to 100%", x + steps * swatch + gap, y)
+x += steps * swatch + gap
+x += label("standard-cell density, 0 to 100%", x, y) + 2 * swatch
+# The marked cells' key goes on the density row, clear of the die's size
+if marked:
+    canvas.shapes(mark_layer).insert(pya.DBox(x, y, x + swatch, y + swatch))
+    label(f"{mark_title} ({len(marked)})", x + swatch + gap, y)
 
 bar = 20.0
 canvas.shapes(text_layer).insert(pya.DBox(die.right - bar, y + 0.3 * swatch, die.right, y + 0.6 * swatch))

@@ -60,13 +60,19 @@ clocks() {
         # The test enable of every clock gate inverted, in a copy of the RTL,
         # so that all 32 register-file clocks run in every cycle
         dir=$OUT/clocks_selftest
-        mkdir -p "$dir/rtl"
-        sed 's/\.SE   (test_enable)/.SE   (~test_enable)/' rtl/clock_gate.v > "$dir/rtl/clock_gate.v"
-        if cmp -s rtl/clock_gate.v "$dir/rtl/clock_gate.v"; then
-            echo "FAIL selftest: the clock gate's test enable was not found in rtl/clock_gate.v"
+        # The design's list may name a patched copy of the RTL (release 1.1)
+        gate=$(echo "$rtl" | grep -m 1 '\(^\|/\)rtl/clock_gate\.v$')
+        if [ -z "$gate" ]; then
+            echo "FAIL selftest: no rtl/clock_gate.v in the design's file list"
             return 1
         fi
-        rtl=$(echo "$rtl" | sed "s|^rtl/clock_gate.v\$|$dir/rtl/clock_gate.v|")
+        mkdir -p "$dir/rtl"
+        sed 's/\.SE   (test_enable)/.SE   (~test_enable)/' "$gate" > "$dir/rtl/clock_gate.v"
+        if cmp -s "$gate" "$dir/rtl/clock_gate.v"; then
+            echo "FAIL selftest: the clock gate's test enable was not found in $gate"
+            return 1
+        fi
+        rtl=$(echo "$rtl" | sed "s|^$gate\$|$dir/rtl/clock_gate.v|")
     fi
     build "$dir/bench" $rtl $BENCH tb/phase/register_clock_probe.sv || return 1
 
@@ -93,8 +99,14 @@ clocks() {
 }
 
 # The bench with the phase model of the synchronizer in place of the RTL one
+# (the design's list may name a patched copy of the RTL, as release 1.1's does)
 phase_build() {
-    build "$OUT/$1" $(echo "$RTL" | sed 's|^rtl/sync_2ff.v$|tb/phase/sync_2ff.sv|') $BENCH
+    files=$(echo "$RTL" | sed 's|^\(.*/\)\{0,1\}rtl/sync_2ff\.v$|tb/phase/sync_2ff.sv|')
+    if [ "$files" = "$RTL" ]; then
+        echo "FAIL phase: no rtl/sync_2ff.v in the design's file list"
+        return 1
+    fi
+    build "$OUT/$1" $files $BENCH
 }
 
 phase_run() {
