@@ -110,7 +110,8 @@ wires as initial routing: its first three passes route only the nets
 without wires, and its later passes rip up and reroute only the nets inside
 a violation's region, which may be a 1.0 net beside a changed pin. Those
 1.0 nets are part of the rerouted count that the ``frozen`` check reports.
-Each pass still walks the whole block with every net loaded (about 22 GB).
+Each pass still walks the whole block with every net loaded (22 to 26 GB
+in run eco-1).
 
 An earlier method held every unchanged net as special wires in a scratch
 database read from the DEF, routed the changed nets there and spliced their

@@ -101,12 +101,22 @@ something are beside this file. Cell area counts the macros, as
      - 13,239
      - route_4.rst
    * - eco-1
-     - 8b5da1c
-     - ECO placement and repair; detailed route of the changed nets not converged (114 violations after twelve passes in its fourth try; fifth try, in rounds, at round 2)
-     - +14.2 (placement estimate)
+     - 1726201
+     - release 1.1 by ECO on route-4: routed, GDS, views; sign-off 28 passed, SIGNOFF FAIL on the goal nets_rerouted alone (1,646 against 1,500), since listed as pending
+     - +12.3
      - 0
-     - -12.9 (placement estimate, 1.0 paths)
+     - +5.8
      - 0
-     - -
+     - 0
+     - 13,322
+     - eco_1.rst
+   * - eco-2
+     - 1726201
+     - release 1.1 from a clean checkout on 1.0's clean-rebuilt stages: SIGNOFF OPEN, 28 passed, open: goals (nets_rerouted 1,644)
+     - +12.1
+     - 0
+     - +6.1
+     - 0
+     - 0
      - 13,322
      - eco_1.rst

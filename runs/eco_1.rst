@@ -3,16 +3,20 @@ ECO-1: release 1.1 on release 1.0's final database
 
 ECO-1 carried the overrange counters and version 2 of ``ID`` (the
 specification's Release 1.1) into route-4's final database with the scripts in
-``eco/`` (method in the ECO document), on 4 threads in the working build,
-whose 1.0 stages equal route-4's. Release 1.0's database was also rebuilt
-from a clean checkout with an empty ``build/`` at ``2082ffd`` (8 threads,
-synthesis to the final stage in about 2 hours, detailed routing 4,503 s):
-its final netlist and DEF equal route-4's byte for byte. **ECO-1 did not reach a routed
-database in this session**: the detailed route of the changed nets had not
-converged when the session's time ran out (the second round of try 5 was running), so
-there is no final database,
-GDS, views or sign-off run of release 1.1, and no clean-checkout sign-off of
-it. The figures below are from the stages that ran.
+``eco/`` (method in the ECO document). It ran in the working build, whose 1.0
+stages equal route-4's: the patch, placement and repair on 4 threads with
+the scripts of ``8b5da1c``, then the route (try 7 below), final stage, GDS,
+views and sign-off with ``make signoff-eco NUM_CORES=14`` on the scripts of
+``1726201``. Release 1.0's database was also rebuilt from a clean checkout
+with an empty ``build/`` at ``2082ffd`` (8 threads, synthesis to the final
+stage in about 2 hours, detailed routing 4,503 s): its final netlist and DEF
+equal route-4's byte for byte.
+
+The sign-off of ECO-1 passed 28 checks and failed one goal, the ECO's own
+target for rerouted nets (1,646 against 1,500 stated before the first
+detailed route); ``signoff/pending`` now lists it, so the same run would read
+SIGNOFF OPEN. ECO-1 is not the run of record: there is no clean-checkout
+sign-off of release 1.1 yet.
 
 Patch
 -----
@@ -91,11 +95,11 @@ Routing
 =====  ===================================================  ===========================================
 try    method                                               outcome
 =====  ===================================================  ===========================================
-1      incremental global route in the editing session,     the router read every net as to be routed
-       detailed route with the 1.0 wires in place           (311,007 vertical wires in track assignment,
-                                                            as in route-4; 20.5 GB at 20% of the first
-                                                            pass); stopped to keep memory for the
-                                                            clean-checkout rebuild
+1      incremental global route in the editing session,     track assignment worked through every net
+       detailed route with the 1.0 wires in place           (311,007 vertical wires, as in route-4;
+                                                            20.5 GB at 20% of the first pass); stopped
+                                                            to keep memory for the clean-checkout
+                                                            rebuild, read then as a full reroute
 2      the same, the routing split from the repair          the global router left 573 of 982 changed
        session, changed nets re-marked by reconnecting      nets without guides; stopped
        a pin
@@ -103,40 +107,155 @@ try    method                                               outcome
        held as special wires, global and detailed route     6,168, 1,479, 1,117, 385, 259, 207, 179, 161,
        of the changed nets                                  129, 122, 111 violations in the first eleven
                                                             passes; stopped
-4      try 3 with the load buffers (1,161 nets) and nets    no held net had first-metal shapes over a new
-       over new cells routed again                          cell; 6,569, 1,584, 1,196, 408, 272, 200,
-                                                            168, 158, 143, 134, 119, 114 violations in
-                                                            the first twelve passes; stopped
-5      try 4 in rounds: after twelve passes, the held       round 1 (8 threads): the same twelve passes,
-       nets that the violations name are routed with the    113 violations, 84 held nets released (1,245
-       changed nets in a fresh scratch database             nets in all); round 2 had started when the
-                                                            session ended
+4      try 3 with the load buffers (1,161 nets) and nets    6,569, 1,584, 1,196, 408, 272, 200, 168, 158,
+       over new cells routed again                          143, 134, 119, 114 violations in the first
+                                                            twelve passes; stopped
+5      try 4 in rounds: after twelve passes, the held       round 1 (8 threads): 113 violations, 84 held
+       nets that the violations name are routed with the    nets released (1,245 nets); round 2
+       changed nets in a fresh scratch database             (8 threads): 6,701 ... 337 violations after
+                                                            twelve passes, 82 more held nets named;
+                                                            worse, so the method was dropped
+6      the ECO's own database read whole: global route      global route of 1,161 nets in 17 s; detailed
+       of the nets without wires (the others' wires         route (8 threads) 6,629 then 1,009
+       count as used), detailed route with the 1.0          violations, then stopped in the third pass
+       wires read as initial routing                        with DRT-1231 (no access point) at pins of
+                                                            two unchanged nets (48 minutes)
+7      try 6 with the wires of the nets that DRT-1231       first attempt (14 threads) stopped the same
+       named removed too (``eco/route_nets.txt``, and       way on a third net; the second, with all
+       make's retry loop for any new one)                   three: 6,595, 1,034, 867, 111, 1, 1, 0
+                                                            violations in seven passes (37 minutes,
+                                                            26.2 GB), no antenna violation
 =====  ===================================================  ===========================================
 
-Try 1 showed that the detailed router reroutes every net it reads, so an
-ECO on this block needs the held-wire method of tries 3 and 4. A copy of
-try 4 stopped after three passes wrote the violations' report:
+Try 6 follows the router's own incremental mode, read in its source: the
+first three passes route only the nets without initial routing, and the
+later passes rip up only the nets in a violation's region, so a 1.0 net
+beside a changed pin can be rerouted there. Each pass still walks the whole
+block with every net loaded, which is why try 1 looked like a full route.
+The held-wire method of tries 3 to 5 could not move a held wire at all, and
+two thirds of its last violations were a changed net against a held net
+at a pin (a copy of try 4 stopped after three passes wrote the report:
+1,196 violations, 404 of them shorts and 362 end-of-line keep-outs between a
+changed and a held net, mostly on M2 in boxes the size of a via landing).
 
-::
+Try 7 is the run of record's route: 1,164 nets routed globally (the 1,161
+changed nets and the three of ``eco/route_nets.txt``). The route stage took
+5,025 s with the failed first attempt; extraction after it read setup
++12.3 ps at SS and hold +8.0 ps at FF with the flow's parasitics.
 
-    1,196 violations: 482 Lef58EolKeepOut, 447 Short, 126 Metal Spacing,
-    89 Lef58SpacingEndOfLine, 26 Recheck, 16 Lef58CutSpacingTable, 10 Cut Short
-    on M2 873, M3 216, M4 63, and 41 on the upper layers and cuts
+Sign-off
+--------
 
-    changed net against held net:   404 Short, 362 EolKeepOut, 56 Spacing, 54 EndOfLine
-    changed net against changed net: 108 EolKeepOut, 31 EndOfLine, 29 Short
-    changed net against VDD or VSS:  60 Spacing, 14 Short
+``make signoff-eco`` (``signoff run signoff/achillea_lin_eco.toml`` beside
+the own checks) on the ECO's final database, with 1.0's final-stage and view
+scripts on the ECO's folder::
 
-Two thirds of them are a changed net against a held net, mostly on M2 in
-boxes the size of a via's landing (for example 46 x 18 nm), and 429 held
-nets take part. That fits the router choosing the access points of the
-changed pins afresh, while the held nets' wires next to those pins were
-laid for 1.0's access points, so the changed nets alone cannot be routed
-around them. Try 5 does that: a round stops after twelve passes, and the held nets that
-its violations name are routed with the changed nets in the next round (at
-most three). Its first round released 84 held nets, which keeps the route
-within the budget of 1,500 rerouted nets stated in advance (1,245 nets).
-Whether the second round converges is not known yet.
+    PASS  frozen       7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail nets_rerouted: 1646 (at most 1500)
+    SIGNOFF FAIL achillea_lin_eco (not signed off): 28 passed; failed: goals;
+      not applicable: antenna, rebuilt, levels, faults, record
+
+Every other check passed as well: lock, design, bench (19 runs), coverage,
+mutants, gatesim (24 items), size, equiv, rtl, structure, crossings,
+placement, macros, grid, power, ir, corners, parasitics, electrical,
+clocks, sdc, constrained, exceptions. ``record`` wrote the run's 17 figures
+to ``runs/signoff.csv`` under ``achillea_lin_eco``; a later run of the
+configuration compares with them.
+
+``signoff run signoff/achillea_lin_eco.toml --release`` on the same database
+at ``5c23501`` (with the pending row for the missed goal), run once after it::
+
+    PASS  record       19 of 19 items passed
+    FAIL  goals        6 of 7 items passed
+            fail nets_rerouted: 1646 (at most 1500) [open: ...]
+    SIGNOFF FAIL achillea_lin_eco (not signed off): 29 passed; failed: goals;
+      not applicable: antenna, rebuilt, levels, faults
+
+The ECO's targets, stated before the first detailed route:
+
+=============================  =========================  ==============================
+target                         bound                      ECO-1
+=============================  =========================  ==============================
+1.0 cells moved                0                          0
+cells added                    at most 1,678 (2 x 839)    769
+nets rerouted                  at most 1,500              **1,646, missed**
+=============================  =========================  ==============================
+
+The routed DEF against 1.0's gives 1,650 nets whose wiring differs (the
+command counts 1,646): 769 new nets, 95 removed with their gates, 392 1.0
+nets whose pins changed (their wires were removed before routing, three of
+them because of DRT-1231), and 391 1.0 nets that the detailed router's
+repair passes rerouted in part beside the new pins. The bound of 1,500 was
+set on the changed nets alone (1,161 then) and left the removed nets and
+the router's repairs out. It is kept as stated; ``signoff/pending`` lists
+the miss.
+
+Before and after
+----------------
+
+1.0 is route-4's sign-off of record; 1.1 is ECO-1's sign-off run. Figures
+that rest on the register files' typical-only model (power, IR drop, paths
+through the macros) are estimates.
+
+================================  =======================  =========================
+figure                            1.0 (route-4)            1.1 (ECO-1)
+================================  =======================  =========================
+cells added / removed / resized   -                        769 / 95 / 0
+base-layer cells changed          -                        864 (all-layer ECO, no
+                                                           spare cells in 1.0)
+nets rerouted                     -                        1,646
+synthesized cells                 64,172                   64,341
+cell area, utilization            13,239 um2, 57.0%        13,322 um2, 57%
+setup, SS (func)                  +14.6 ps                 +12.3 ps
+hold, FF                          +5.1 ps                  +5.8 ps
+worst slew, FF                    303.2 ps (320)           303.2 ps (320), same pin
+clock skew (core_clk, own check)  51.5 ps                  53.1 ps
+IR drop (estimate)                2.13% VDD, 2.33% VSS     2.13% VDD, 2.33% VSS
+power (estimate)                  84.3 mW                  84.5 mW
+wire length                       496,874 um               507,666 um
+counters' worst setup, SS         -                        +215.0 ps, count_q[2] to
+                                                           count_q[9]
+counters' worst hold, FF          -                        +8.0 ps, count_q[41] to
+                                                           count_q[53]
+register-file inputs over 227 ps  320 of 2,304             none (worst 155.8 ps)
+================================  =======================  =========================
+
+The counters' paths come from ``scripts/eco_paths.tcl`` (the flow's
+``func`` constraints with propagated clocks and the views' SPEF; no OCV
+derate), a figure for this record only; the sign-off's slack check covers
+them with the rest. The worst setup path of the block is still 1.0's
+(``u_cal.u_stats`` cube product into a statistics word, 12.3 ps), and the
+worst hold is still the ``pkt_in_data`` port path into the packet unit.
+
+Own checks
+----------
+
+``make own-checks-eco`` on the same database (the scripts of ``1eed6ce``;
+the first pass, inside ``make signoff-eco``, failed ``phase_simulation``
+because the phase bench looked for the synchronizer under ``rtl/`` and the
+1.1 design list names the patched copy; fixed in ``tb/phase/run.sh``)::
+
+    four_state_reset PASS     scan_shift PASS       clock_skew PASS
+    port_registers PASS       gray_bus PASS         latency_band OPEN
+    register_clocks PASS      phase_simulation PASS view_compare PASS
+    design_stats PASS         regfile_slew PASS     max_delay PASS
+
+``latency_band`` stays on the pending list, as in 1.0. Utilization is 57.1%
+(cells and macros over the core), SLVT 5.2% of the cells. Clock skew of
+``core_clk`` at SS is 53.1 ps (limit 80) over 7,736 sinks, the 65 new
+flops included; the port registers lie within 11.2 ps of their mean.
+
+The register-file inputs (``scripts/regfile_slew.sh``, own check
+``regfile_slew``, 2,304 pins at each corner)::
+
+    ss: 2304 pins measured, worst 155.8 ps at u_cal.u_accum.u_ram_l2_f0.u_macro/wmask_in[0] (limit 227.0 ps), 0 over the limit
+    ff: 2304 pins measured, worst 155.8 ps at u_cal.u_accum.u_ram_l2_f0.u_macro/wmask_in[0] (limit 227.0 ps), 0 over the limit
+    regfile_slew: PASS
 
 Register-file input transitions on 1.0
 --------------------------------------
@@ -154,13 +273,43 @@ All 320 are the 64 write-mask pins of five top-row register files (236 to
 369 ps); the next are two more mask nets at 220 and 210 ps, every other input
 is under 150 ps (``waddr_in[1]`` of ``u_ram_l2_f0``, 149.9 ps) and the clock
 pins under 83 ps. The tie cells have no timing arc, so the slews are the
-wires' own and equal at both corners. The ECO's fix (three more ties for the
-eight macros whose tie lies more than 15 um away) is placed but not routed,
-so it is not measured.
+wires' own and equal at both corners. The ECO's three more ties for the
+eight macros whose tie lies more than 15 um away bring every input within
+the limit on 1.1 (worst 155.8 ps, under Own checks above).
+
+Clean-checkout run (eco-2)
+--------------------------
+
+A clean checkout at ``1726201`` (``5c23501`` pulled before its sign-off
+step; no stage input changed), whose ``build/`` held only release 1.0's
+stages from the clean rebuild at ``2082ffd``, ran
+``make signoff-eco NUM_CORES=14``: every ECO stage from nothing, then the
+sign-off and the own checks, in 7068 s (make's exit code 0). Its 1.0 stages were not rebuilt in
+this run, so it is not a sign-off from an empty ``build/``.
+
+==================  ==========================================================
+stage               eco-2
+==================  ==========================================================
+synthesis, cones    362 s, 74 s
+placement, repair   182 s, 370 s
+route               3,758 s, one try: 1,165 nets routed globally; 6,368,
+                    1,026, 829, 108, 0 violations in five passes
+extraction          setup +12.1 ps at SS, hold +6.8 ps at FF (flow's RC)
+sign-off            ``SIGNOFF OPEN achillea_lin_eco (not signed off): 28
+                    passed; open: goals``; ``frozen`` 7 of 7 (769 added,
+                    95 removed, 0 resized, 0 moved, 1,644 nets rerouted);
+                    setup +12.1 ps, hold +6.1 ps, 84.5 mW, IR 2.33%
+own checks          all pass but ``latency_band`` (pending); register-file
+                    inputs worst 155.8 ps at both corners
+==================  ==========================================================
+
+Its ECO differs slightly from eco-1's (1,165 nets routed against 1,164,
+1,644 rerouted against 1,646); eco-1's patch, placement and repair ran in an
+earlier session at 4 threads, eco-2's at 14.
 
 Not run
 -------
 
-The routed ECO database, extraction, the final stage, the GDS, the views,
-the full sign-off of release 1.1 and its own checks, the layout picture of
-1.1 and the ``--release`` run on its configuration.
+A clean-checkout ``make signoff-eco`` from an empty ``build/``: the 1.0
+part alone takes about two hours here and the ECO about one and a half.
+``make eco-selftests`` as a whole (each bad-input case was run on its own).

@@ -119,54 +119,87 @@ register-file input within the macro's own `default_max_transition` of
 227 ps. Release 1.0's RTL, bench and flow scripts are unchanged, so
 `make signoff` still rebuilds 1.0 as before.
 
-Figures in this table are from run eco-1 (`runs/eco_1.rst`): bench,
-coverage, mutants, the patch, placement and the first early sign-off with
-the scripts of `b69b59a`; the repair with the load buffers at `8b5da1c`;
-the routing tries at `8b5da1c` and `01046ef`. The register-file transitions
-were measured on route-4's final database (inputs of `8889001`) with
-`scripts/regfile_slew.sh` as committed in `2f830e4`.
+Release 1.1 is an all-layer ECO: release 1.0 has no spare cells, so the
+769 new cells (494 patch gates, 65 scan flops, 181 load buffers, 24
+write-mask ties, 5 hold cells) are placed into free sites with every 1.0 cell
+locked, and 95 1.0 gates are removed; base layers change under 864 cells.
+
+Figures in this section are from run eco-1 (`runs/eco_1.rst`) in the working
+build: patch, placement and repair with the scripts of `8b5da1c`, route,
+final stage, GDS, views and sign-off with those of `1726201`, own checks
+with `1eed6ce`. A clean checkout (run eco-2, same scripts) on a `build/` that held only
+1.0's stages from their clean rebuild ran every ECO stage and the sign-off:
+`SIGNOFF OPEN achillea_lin_eco (not signed off): 28 passed; open: goals`
+(nets rerouted 1,644), `frozen` 7 of 7, setup +12.1 ps, hold +6.1 ps. **1.1
+is not signed off**: the rerouted-net goal is missed, and no run has gone
+from an empty `build/` through 1.0 and the ECO.
+
+![Release 1.1 layout with the ECO's cells marked](doc/layout_1_1.png)
+
+`make eco-picture` draws it from the ECO's GDS (run eco-1); the red squares
+are the 769 cells that the ECO added.
 
 | part | where | state |
 |---|---|---|
 | RTL and bench patches | `eco/rtl.patch`, `eco/bench.patch`, applied to a copy by `make eco-source` | done; sign-off bench 19 of 19 runs pass on the patched RTL, coverage 100% lines and branches, mutants 27 of 30 and 20 of 20, no survivor in the new logic |
 | review | `doc/design_review.rst`, Review of release 1.1 | done, 12 findings, each answered in the documents or the plan |
-| functional patch | `eco/cones.py`, `make eco-cones` | 494 gates and 65 flops added, 95 gates removed, 12 read-register bits by OR patch; the patch's synthesized count is 839 cells |
-| placement, scan, clock taps, repair | `eco/eco.tcl`, `eco/regfile_ties.tcl`, `eco/eco_repair.tcl` | done: no 1.0 cell moved, 65 flops in chain 4 on 33 leaves, 24 write-mask ties, 181 load buffers, 5 hold cells |
-| equivalence, structure, size | `signoff run signoff/achillea_lin_eco.toml --only equiv,frozen,structure,size` on the placed database | PASS; `frozen` failed only on the removed gates and new registers, which the configuration now lists |
-| routing of the changed nets | `eco/eco_route.tcl`, `eco/splice_def.py`, `eco/eco_def.tcl` | **open**: 1,161 nets; the detailed route with every other net held as special wires fell from 6,569 to 114 violations in twelve passes and stalled, most of them a changed net against a held net at a pin; the route now runs in rounds that release the held nets named by the violations (84 after round 1, 1,245 nets in all), and round 2 had not finished (`runs/eco_1.rst`) |
-| fill, GDS, views, sign-off | `make signoff-eco` (1.0's final stage and view scripts on the ECO's folder) | **not run** |
-| ECO targets | `signoff/achillea_lin_eco.toml`, stated before the first detailed route | no 1.0 cell moved (met at placement), cells added at most 1,678 (769 at repair), nets rerouted at most 1,500 (not yet measured) |
+| functional patch | `eco/cones.py`, `make eco-cones` | 494 gates and 65 flops added, 95 gates removed, 12 read-register bits by OR patch; the patch's synthesized count is 839 cells; `equiv` proves it against the new netlist |
+| placement, scan, clock taps, repair | `eco/eco.tcl`, `eco/regfile_ties.tcl`, `eco/eco_repair.tcl` | no 1.0 cell moved, 65 flops in chain 4 on 33 leaves, 24 write-mask ties, 181 load buffers, 5 hold cells |
+| routing | `eco/eco_route.tcl`, `eco/route_nets.txt` | 1,164 nets routed in the ECO's own database, where every other net keeps its 1.0 wires; zero violations in seven passes, no antenna violation |
+| sign-off | `make signoff-eco` | 28 checks pass, `frozen` 7 of 7; **SIGNOFF FAIL on the goal `nets_rerouted` alone** (1,646 against 1,500), listed since in `signoff/pending`, which makes the same run SIGNOFF OPEN |
+| own checks | `make own-checks-eco` | all pass on the 1.1 database, `regfile_slew` and `max_delay` included, but `latency_band`, listed in `signoff/pending` as in 1.0 |
+| `--release` on the ECO configuration | `signoff run signoff/achillea_lin_eco.toml --release` | run eco-1 at `5c23501`: `SIGNOFF FAIL achillea_lin_eco (not signed off): 29 passed; failed: goals`; `record` compared the recorded figures and passed, and the pending row cannot stand under `--release` |
+
+The ECO's targets, stated before its first detailed route, against run eco-1:
+
+| target | bound | eco-1 |
+|---|---|---|
+| 1.0 cells moved | 0 | 0 |
+| cells added | at most 1,678 (twice the patch's synthesized count of 839) | 769 |
+| nets rerouted | at most 1,500 | **1,646, missed**: 769 new, 95 removed, 392 1.0 nets whose pins changed and about 390 1.0 nets that the router's repair passes moved |
+
+Before and after (1.0 is route-4's sign-off of record; power, IR drop and
+paths through the register files are estimates, since their model is
+typical only):
+
+| figure | 1.0 | 1.1 (eco-1) |
+|---|---|---|
+| setup at SS (func) | +14.6 ps | +12.3 ps, the same 1.0 path |
+| hold at FF | +5.1 ps | +5.8 ps |
+| worst slew (limit 320 ps) | 303.2 ps | 303.2 ps, the same pin |
+| power | 84.3 mW | 84.5 mW |
+| IR drop | 2.13% VDD, 2.33% VSS | 2.13% VDD, 2.33% VSS |
+| counters' worst path | - | +215.0 ps setup at SS, +8.0 ps hold at FF (`scripts/eco_paths.tcl`, no derate) |
+| register-file inputs over 227 ps | 320 of 2,304 (up to 369 ps) | none; worst 155.8 ps at both corners (`wmask_in[0]` of `u_ram_l2_f0`) |
 
 The register-file input transitions were measured on 1.0's final database
-(`scripts/regfile_slew.sh`): 320 of 2,304 pins at each corner are over
-227 ps, all of them write masks of five top-row register files held by one
-tie cell over 20 to 41 um of wire (236 to 369 ps); every other input is
-under 150 ps. The ECO gives the eight macros whose tie lies more than 15 um
-away three more tie cells; that is placed but not routed or measured.
+and on 1.1's with `scripts/regfile_slew.sh` (own check `regfile_slew` for
+1.1): on 1.0, 320 of 2,304 pins at each corner are over 227 ps, all of them
+write masks of five top-row register files held by one tie cell over 20 to
+41 um of wire. 1.1 gives the eight macros whose tie lay more than 15 um
+away three more tie cells.
 
 The sign-off's `max_delays_ns` figure reads 1.6 while the longest
 `set_max_delay` in both sign-off modes is 1.0 ns. The command's own parsed
 constraints hold 0.6 ns and 1.0 ns only, so the figure is their sum, not the
 longest; no constraint carries 1.6. `signoff/pending` lists it with a reason
 that starts with `tool:`, and `scripts/max_delay.py` stands in (longest
-1.0 ns in both modes on route-4's views).
+1.0 ns in both modes). Run again with signoff 1.6d in this work, it still
+prints 1.6.
 
 ## Open items
 
-- Release 1.1: the detailed route of the ECO's changed nets, in rounds that
-  release the held nets at the remaining violations; round 1 ran, round 2
-  did not finish (`runs/eco_1.rst`), then the final stage, GDS, views, `make signoff-eco`
-  from a clean checkout, the ECO targets (nets rerouted), the layout picture
-  of 1.1 with the new cells marked (`make eco-picture`) and the `--release`
-  run on its configuration. The register-file input transitions of 1.1 are
-  not measured.
+- Release 1.1 is not released: no clean-checkout `make signoff-eco` from
+  an empty `build/` has run to its end, and the ECO's goal of at most 1,500
+  rerouted nets is missed (1,646, run eco-1; pending row
+  `achillea_lin_eco:goals:nets_rerouted`).
 - The sign-off's `max_delays_ns` figure (tool row in `signoff/pending`).
-- Release 1.1 checks not run yet: gate-level simulation of the patched RTL
-  (the counter run adds about 68,000 cycles per netlist start), the own
-  checks on a 1.1 database (`make own-checks-eco`), and `make eco-selftests`
-  as a whole; each of its three bad-input cases was run on its own and
-  failed as it must. Net reuse in the ECO does not exclude synchronizer
-  outputs or clock-gate enables (review finding E3).
+- Release 1.1 checks not run: `make eco-selftests` as a whole (each of its
+  three bad-input cases was run on its own and failed as it must). Net
+  reuse in the ECO does not exclude synchronizer outputs or clock-gate
+  enables (review finding E3). The route removes the wires of three 1.0
+  nets that the router could not reach in a try (DRT-1231); a rebuild that
+  meets another such pin retries on its own up to three times.
 
 - The latency band, open and listed in `signoff/pending`: 2.9 to 18.5 ps
   at SS (1.9% of phases at most) and 3.7 to 5.6 ps at FF on route-4,
