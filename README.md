@@ -47,11 +47,13 @@ not measure, the same latency at every lane phase, stays open.
   4 threads, beside the release run of the sign-off command. It now also
   runs the function checks of release 1.1 on the patched sources.
 - **Release 1.1** (overrange counters, `ID` version 2, register-file input
-  transitions) is **not made**: its patch, bench, review, ECO scripts and
-  sign-off configuration are in place and the patch is proved equal to the
-  new RTL on the placed database, but the ECO's detailed route of the
-  changed nets had not converged when this session ended, so there is no
-  routed 1.1 database and no 1.1 sign-off (section Release 1.1 below,
+  transitions) is **routed but not signed off**. Run eco-1 (working build,
+  scripts of `1726201`) passes 28 sign-off checks, `frozen` included, and
+  its own checks but the latency band. The ECO's own goal of at most
+  1,500 rerouted nets is missed (1,646), and `signoff/pending` lists it.
+  Run eco-2, from a clean checkout on 1.0's clean-rebuilt stages, gives
+  SIGNOFF OPEN with the same miss (1,644). No run has gone from an empty
+  `build/` through 1.0 and the ECO (section Release 1.1 below,
   `runs/eco_1.rst`).
 
 **RTL freeze**: the RTL of commit `da9cd2d` is frozen; every routed run is
@@ -138,6 +140,12 @@ from an empty `build/` through 1.0 and the ECO.
 
 `make eco-picture` draws it from the ECO's GDS (run eco-1); the red squares
 are the 769 cells that the ECO added.
+
+In both 1.1 sign-off runs `antenna` (the kit has no antenna rules),
+`rebuilt` (no rebuilt view is listed), `levels` (no hardened block inside)
+and `faults` (no fault is listed) had nothing to judge, as in 1.0; `record`
+was N/A in eco-1 and eco-2, which wrote their figures (`--record`), and
+passed in the `--release` run, which compared them.
 
 | part | where | state |
 |---|---|---|
