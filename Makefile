@@ -389,7 +389,7 @@ signoff-eco: eco-views
 # register-file slew limit of 10 ps and a missing SPEF, a max delay raised past
 # the limit
 .PHONY: eco-selftests
-eco-selftests: eco-cones
+eco-selftests: eco-cones views
 	python3 eco/cones.py --old $(BUILD)/6_final.v --new $(ECO_BUILD)/1_synth.v --liberty $(ECO_LIBERTY) \
 		--inserted "scan_out*" --patch $(ECO_BUILD)/selftest_patch.tcl --report $(ECO_BUILD)/reports/selftest_cones.json \
 		--selftest 0 > $(ECO_BUILD)/logs/cones_selftest.log 2>&1; test $$? -eq 1

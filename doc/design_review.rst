@@ -372,9 +372,17 @@ which a header is taken, and edge n ends cycle n - 1.
        what they connect to then pulls them toward those drivers as well.
      - medium
      - Fixed. After placement each new pin takes the copy of its signal whose
-       driver is nearest (253 pins moved). A net that reaches an output port
-       is taken only where no other copy exists. Synchronizer outputs and
-       clock-gate enables were not excluded.
+       driver is nearest (253 pins moved in run eco-1); the scripts after run
+       eco-3 then take, among copies within 10 um of that one, the copy
+       that most new pins take (no run has used this yet). A net that reaches an output port is taken only where no other
+       copy exists. Synchronizer outputs and clock-gate enables were not
+       excluded by the script; on run eco-1's placed database (the same
+       placement as eco-3) no new pin was on a clock-gate enable net or its
+       buffered copies, none on a synchronizer's own output, and the only
+       synchronizer-derived nets taken were two buffered copies of the
+       inverted output of the core reset synchronizer (the reset tree), which
+       the counters' core reset needs. That was a query run once, not a
+       check in the flow.
      - sign-off ``slack`` with its port budgets
    * - E4
      - The plan's only step for the 227 ps limit adds tie cells, which helps

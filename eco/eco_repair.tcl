@@ -88,35 +88,54 @@ proc slow_pins {threshold} {
     return $result
 }
 
-# A 1.0 net that the patch gives new loads far away, or four or more, keeps
-# its own timing: the new loads go behind a buffer beside the net's driver,
-# so that the net gains one pin and a short stub. Without it, the counters'
-# flags loaded the inverters before the ddc_overrange ports, whose budget
-# leaves 350 ps inside the block, with wires across the block, and those ports
-# missed setup by up to 40 ps at SS (placement estimate).
+# A 1.0 net that the patch gives new loads keeps its own timing: where the
+# new loads lie more than 10 um from the net's driver, or number four or more,
+# and the net, with them connected as placed, has a setup slack under 60 ps
+# at its driver or a slew over 200 ps at a load (placement estimate, worst
+# corner), the new loads go behind a buffer beside the driver, so that the
+# net gains one pin and a short stub. The first placement without it gave
+# the inverters before the ddc_overrange ports, whose budget leaves 350 ps
+# inside the block, wires across the block to the counters, and those ports
+# missed setup by up to 40 ps at SS. A buffer on every such net (181 in run
+# eco-1) adds a net and a cell beside a 1.0 driver each, which the router
+# must reach among 1.0 wires; the placement estimate reads 1.0's long nets
+# slower than their extraction, so the 60 ps and 200 ps margins are on the
+# safe side.
 set far [expr {10 * $dbu}]
-set repair_cells {}
-set isolated 0
+set isolation_slack 60.0
+set isolation_slew 200.0
+estimate_parasitics -placement
+set candidates {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
         continue
     }
     set driver ""
+    set driver_pin ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
+            set driver_pin [get_pins [$driver getName]/[[$iterm getMTerm] getName]]
         }
     }
     if {$driver ne "" && [is_new $driver]} {
         continue
     }
-    if {$driver eq "" && [llength [$net getBTerms]] == 0} {
-        continue
+    if {$driver eq ""} {
+        set ports [$net getBTerms]
+        if {[llength $ports] == 0} {
+            continue
+        }
+        set driver_pin [get_ports [[lindex $ports 0] getName]]
     }
     set loads {}
     set reach 0
+    set slew 0.0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [is_new [$iterm getInst]] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[is_new [$iterm getInst]] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
             lappend loads $iterm
             if {$driver ne ""} {
                 lassign [centre $driver] dx dy
@@ -125,10 +144,34 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {[llength $loads] >= 4 || ([llength $loads] > 0 && $reach > $far)} {
-        lappend repair_cells [buffer_loads $net $loads BUFx4f_ASAP7_75t_R $driver]
-        incr isolated
+    if {!([llength $loads] >= 4 || ([llength $loads] > 0 && $reach > $far))} {
+        continue
     }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set load_slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+            if {$load_slew ne "INF"} {
+                set slew [expr {max($slew, $load_slew)}]
+            }
+        }
+    }
+    set slack [get_property $driver_pin slack_max]
+    if {$slack eq "INF"} {
+        set slack 1e9
+    }
+    set kept [expr {$slack >= $isolation_slack && $slew <= $isolation_slew}]
+    puts [format "eco: %s %s new loads %d, reach %.1f um, slack %.1f ps, slew %.1f ps" \
+        [expr {$kept ? "direct" : "isolate"}] [$net getName] [llength $loads] [expr {double($reach) / $dbu}] $slack $slew]
+    if {!$kept} {
+        lappend candidates [list $net $loads $driver]
+    }
+}
+set repair_cells {}
+set isolated 0
+foreach entry $candidates {
+    lassign $entry net loads driver
+    lappend repair_cells [buffer_loads $net $loads BUFx4f_ASAP7_75t_R $driver]
+    incr isolated
 }
 if {[llength $repair_cells]} {
     legalize $repair_cells

@@ -120,3 +120,13 @@ something are beside this file. Cell area counts the macros, as
      - 0
      - 13,322
      - eco_1.rst
+   * - eco-3
+     - 87348a6 with the load-buffer rule of the next commit
+     - release 1.1 in the working build, load buffers by timing (22): routed with 0 router violations and the final stage run; sign-off not finished (machine replaced); 1,507 differing nets by an own DEF comparison, still over 1,500
+     - - (estimate +14.2)
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - eco_1.rst

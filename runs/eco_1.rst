@@ -307,9 +307,73 @@ Its ECO differs slightly from eco-1's (1,165 nets routed against 1,164,
 1,644 rerouted against 1,646); eco-1's patch, placement and repair ran in an
 earlier session at 4 threads, eco-2's at 14.
 
+Working-build run eco-3: load buffers by timing
+-----------------------------------------------
+
+Of the 1,646 rerouted nets of eco-1, 181 new nets and 181 pins on 1.0
+drivers came from the load buffers, which went on every 1.0 net whose new
+loads lay more than 10 um from its driver or numbered four or more. Run
+eco-3 changed only that rule (``eco/eco_repair.tcl``): such a net gets a
+BUFx4f beside its driver only if, with the new loads connected as placed,
+its setup slack at the driver is under 60 ps or a load's slew is over
+200 ps (placement estimate, worst corner). It ran in the working build on
+eco-1's placed database (same patch, placement, scan and clock taps), with
+the repair script run before it was committed and every other script as
+at ``87348a6``.
+
+==================  ==========================================================
+stage               eco-3
+==================  ==========================================================
+repair              22 load buffers (eco-1: 181), each logged with its net;
+                    setup +14.2 ps, hold -12.9 ps (placement estimate; the
+                    hold figure is the same untouched 1.0 register-file
+                    write-data paths as in eco-1); 1,002 nets to route
+                    (eco-1: 1,161)
+route (10 threads)  overflow 0 after global routing; detailed route 6,225
+                    violations after the first pass, 868, 138 and 0 in the
+                    third to fifth; 2,923 s, peak 24.6 GB; no antenna
+                    violation
+final stage         run (``make eco-final``)
+==================  ==========================================================
+
+Its routed DEF against 1.0's, compared net by net with a short script of
+this work that was not kept (the same script read 1,650 on eco-1, where the
+command counts 1,646), gives 1,507 nets whose wiring differs: 610 new, 95
+removed with their gates, 392 1.0 nets whose pins changed and 410 1.0 nets
+that the router's repair passes moved. That is still over the goal of
+1,500, by its own count. The sign-off's ``frozen`` run on it was started and
+did not finish: the machine was replaced, and eco-3's database, logs and
+timing after extraction went with it. No figure of eco-3 comes from the
+sign-off command.
+
+Reading eco-1's routed database for where the rest comes from:
+
+- of the 394 1.0 nets that the router moved without a pin change, about
+  349 have a changed segment within 2 um of a new cell: pin-access
+  conflicts beside new cells (about 300 nearest a patch gate, 52 nearest a
+  load buffer). The detailed router's repair passes rip up every net that a
+  violation names, so these cannot be held back;
+- the 392 1.0 nets with changed pins: 141 gained loads, 137 gained and lost
+  loads, 80 lost loads (inputs of removed gates), 33 clock leaves, 1 scan
+  link;
+- the new pins took the nearest of 118 groups of equal copies of a signal,
+  which spread them over more 1.0 nets than needed (up to 30 more changed
+  members in a group).
+
+The ECO scripts after eco-3 take two more steps, which no run has used yet:
+among the copies whose drivers lie within 10 um of the nearest, a new pin
+takes the copy that most new pins take on their own, and a ``core_clk``
+leaf takes up to four new flops instead of two. Read from eco-1's database,
+they should save about 40 more nets (about 1,460 to 1,470 by the same
+count); that is an estimate, with a thin margin, until a run gives the
+command's figure.
+
 Not run
 -------
 
 A clean-checkout ``make signoff-eco`` from an empty ``build/``: the 1.0
-part alone takes about two hours here and the ECO about one and a half.
+part alone takes about two hours here and the ECO about one and a half. One
+was started from a fresh clone of ``87348a6`` twice; the first was ended by
+the machine's replacement in 1.0's detailed routing, and the second, started
+with under two hours of working time left, could not reach the ECO in it.
 ``make eco-selftests`` as a whole (each bad-input case was run on its own).

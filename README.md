@@ -52,9 +52,13 @@ not measure, the same latency at every lane phase, stays open.
   its own checks but the latency band. The ECO's own goal of at most
   1,500 rerouted nets is missed (1,646), and `signoff/pending` lists it.
   Run eco-2, from a clean checkout on 1.0's clean-rebuilt stages, gives
-  SIGNOFF OPEN with the same miss (1,644). No run has gone from an empty
-  `build/` through 1.0 and the ECO (section Release 1.1 below,
-  `runs/eco_1.rst`).
+  SIGNOFF OPEN with the same miss (1,644). Run eco-3 (working build)
+  buffered new loads by timing only, 22 buffers instead of 181, and routed
+  clean, but by an own DEF comparison still differs from 1.0 in 1,507 nets;
+  its sign-off did not finish before the machine was replaced. Two more
+  steps against rerouted nets are in the ECO scripts and no run has used
+  them. No run has gone from an empty `build/` through 1.0 and the ECO
+  (section Release 1.1 below, `runs/eco_1.rst`).
 
 **RTL freeze**: the RTL of commit `da9cd2d` is frozen; every routed run is
 built from it. An RTL change needs a reason from a report, a review or a
@@ -138,6 +142,19 @@ from an empty `build/` through 1.0 and the ECO.
 
 ![Release 1.1 layout with the ECO's cells marked](doc/layout_1_1.png)
 
+Run eco-3 (working build, `runs/eco_1.rst`) kept eco-1's placement and
+changed the load buffers: a 1.0 net gets one only where its setup slack at
+the driver is under 60 ps or a load's slew over 200 ps with the new loads
+connected as placed, which left 22 of the 181. It routed with no router
+violation in five passes; an own comparison of its DEF with 1.0's (not the
+sign-off command's count) gives 1,507 differing nets, still over the goal.
+Its sign-off was not finished: the machine was replaced with its database.
+Since eco-3 the ECO scripts also let a new pin take, among equal copies of
+its signal whose drivers lie within 10 um of the nearest, the copy that the
+most new pins take, and let a `core_clk` leaf take four new flops instead
+of two. No run has used these two steps; read from eco-1's database they
+should save about 40 nets (an estimate).
+
 `make eco-picture` draws it from the ECO's GDS (run eco-1); the red squares
 are the 769 cells that the ECO added.
 
@@ -200,12 +217,20 @@ prints 1.6.
 - Release 1.1 is not released: no clean-checkout `make signoff-eco` from
   an empty `build/` has run to its end, and the ECO's goal of at most 1,500
   rerouted nets is missed (1,646, run eco-1; pending row
-  `achillea_lin_eco:goals:nets_rerouted`).
+  `achillea_lin_eco:goals:nets_rerouted`; 1,507 by an own count on run
+  eco-3). The ECO scripts at the head of the repository hold two steps
+  that no run has used (copy choice by shared use, four new flops a clock
+  leaf); the figures of this README come from the scripts of the runs
+  named.
 - The sign-off's `max_delays_ns` figure (tool row in `signoff/pending`).
 - Release 1.1 checks not run: `make eco-selftests` as a whole (each of its
-  three bad-input cases was run on its own and failed as it must). Net
-  reuse in the ECO does not exclude synchronizer outputs or clock-gate
-  enables (review finding E3). The route removes the wires of three 1.0
+  three bad-input cases was run on its own and failed as it must; the
+  target now builds 1.0's views, which two of them read). Net reuse in the
+  ECO does not exclude synchronizer outputs or clock-gate enables (review
+  finding E3); a query on eco-1's placed database, run once and not part of
+  the flow, found no new pin on a clock-gate enable or a synchronizer's own
+  output, and only two buffered copies of the core reset synchronizer's
+  inverted output (the reset tree) taken for the counters' reset. The route removes the wires of three 1.0
   nets that the router could not reach in a try (DRT-1231); a rebuild that
   meets another such pin retries on its own up to three times.
 
