@@ -78,24 +78,40 @@ configuration names exactly those cells as removed.
   to, repeating so that cells that connect only to new cells follow them,
   and legalizes them with every 1.0 cell locked and one free site either
   side of each new cell;
-- connects each new input to the nearest copy of its signal, where 1.0
-  buffers a signal and the copies have equal function;
+- connects each new input to a copy of its signal, where 1.0 buffers a
+  signal and the copies have equal function: each input first takes the
+  copy whose driver is nearest; among the copies whose drivers lie within
+  10 um of that nearest one it then takes the copy that the most new inputs
+  took on their own, so that fewer 1.0 nets gain pins (a 1.0 net that gains
+  a pin loses its wires and is routed again). Runs eco-1 to eco-3 took the
+  nearest copy only;
 - replaces each new flop by its scan twin, and stitches the new flops into
   the ``core_clk`` chain link nearest to them, never a link into or out of
   a synchronizer;
 - clocks each new flop from the ``core_clk`` leaf net that clocks its
-  nearest ungated 1.0 flop, at most two new flops on any leaf, so the tree
-  itself is not rebuilt and no leaf gains more than two of its about 20
-  sinks;
-- puts a BUFx4f after each register file's write-mask tie cell, the only
+  nearest ungated 1.0 flop, at most four new flops on any leaf, so the tree
+  itself is not rebuilt and no leaf gains more than four of its about 20
+  sinks. Runs eco-1 to eco-3 allowed two per leaf and used 33 leaves; each
+  leaf that gains a flop is routed again, so fewer leaves mean fewer
+  rerouted 1.0 nets, at a small skew cost that the sign-off's timing
+  judges;
+- gives each register file whose write-mask tie cell lies more than 15 um
+  from its pins three more tie cells beside it, each taking 16 of the 64
+  pins (``eco/regfile_ties.tcl``): the write masks were the only
   register-file inputs over the macro's own transition limit of 227 ps in
   1.0 (up to 369 ps at SS; every other input was under 150 ps);
-- puts the new loads of a 1.0 net behind a BUFx4f beside the net's
-  driver where they lie more than 10 um from it or number four or more, so
-  that the 1.0 net gains one pin and a short stub. The first placement
+- puts the new loads of a 1.0 net behind a BUFx4f beside the net's driver
+  where they lie more than 10 um from it or number four or more, and the
+  net, with them connected as placed, has a setup slack under 60 ps at its
+  driver or a slew over 200 ps at a load (placement estimate, worst corner),
+  so that the 1.0 net gains one pin and a short stub. The first placement
   without it gave the inverters in front of the ``ddc_overrange`` ports a
   wire across the block to the counters, and those ports missed setup by
-  up to 40 ps at SS (placement estimate);
+  up to 40 ps at SS (placement estimate). Runs eco-1 and eco-2 buffered
+  every such net, timing or not (181 buffers); each buffer adds a net and a
+  cell beside a 1.0 driver, which the router reaches among 1.0 wires, and
+  the rerouted-net goal was missed. From run eco-3 only the nets that the
+  timing and slew test names get one (22 on the same placement);
 - repairs slew and hold on the nets that it changed (``eco/eco_repair.tcl``)
   with the flow's constraints, in which ``scan_en`` is free so that the new
   scan hops are timed for hold, by buffers and delay cells of its own; no

@@ -129,7 +129,7 @@ if {[dict size $placed] != [llength $added]} {
 legalize $added
 
 # A signal that 1.0 buffers has copies of equal function: each new pin takes
-# the copy whose driver is nearest
+# a copy whose driver is near it
 set alternatives [dict create]
 foreach {net others} $patch_alternatives {
     set group [concat [list $net] $others]
@@ -137,41 +137,74 @@ foreach {net others} $patch_alternatives {
         dict set alternatives $member $group
     }
 }
-set switched 0
+# Each copy whose driver lies within 10 um of the nearest is as good for the
+# pin; among those the pin takes the copy that most new pins take on their
+# own, so that fewer 1.0 nets gain pins (and lose their wires)
+proc copy_distances {iterm} {
+    global alternatives
+    lassign [centre [$iterm getInst]] x y
+    set result {}
+    foreach name [dict get $alternatives [[$iterm getNet] getName]] {
+        set candidate [find_net $name]
+        foreach driver [$candidate getITerms] {
+            if {[$driver isOutputSignal]} {
+                lassign [centre [$driver getInst]] dx dy
+                lappend result [list $candidate [expr {abs($dx - $x) + abs($dy - $y)}]]
+            }
+        }
+    }
+    return [lsort -integer -index 1 $result]
+}
+set copy_pins {}
+set copy_votes [dict create]
 foreach inst $added {
-    lassign [centre $inst] x y
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isInputSignal] || ![dict exists $alternatives [$net getName]]} {
             continue
         }
-        set best $net
-        set best_distance -1
-        foreach name [dict get $alternatives [$net getName]] {
-            set candidate [find_net $name]
-            foreach driver [$candidate getITerms] {
-                if {![$driver isOutputSignal]} {
-                    continue
-                }
-                lassign [centre [$driver getInst]] dx dy
-                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-                if {$best_distance < 0 || $distance < $best_distance} {
-                    set best $candidate
-                    set best_distance $distance
-                }
-            }
+        set choices [copy_distances $iterm]
+        if {[llength $choices] == 0} {
+            continue
         }
-        if {$best ne $net} {
-            $iterm disconnect
-            $iterm connect $best
-            incr switched
-        }
+        lappend copy_pins [list $iterm $choices]
+        dict incr copy_votes [[lindex $choices 0 0] getName]
     }
 }
-puts "eco: $switched new pins moved to a nearer copy of their signal"
+set copy_slack [expr {10 * $dbu}]
+set switched 0
+set shared 0
+foreach entry $copy_pins {
+    lassign $entry iterm choices
+    set net [$iterm getNet]
+    lassign [lindex $choices 0] best nearest
+    set votes [dict get $copy_votes [$best getName]]
+    foreach choice [lrange $choices 1 end] {
+        lassign $choice candidate distance
+        if {$distance > $nearest + $copy_slack} {
+            break
+        }
+        set candidate_votes [expr {[dict exists $copy_votes [$candidate getName]] ? [dict get $copy_votes [$candidate getName]] : 0}]
+        if {$candidate_votes > $votes} {
+            set best $candidate
+            set votes $candidate_votes
+        }
+    }
+    if {$best ne [lindex $choices 0 0]} {
+        incr shared
+    }
+    if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr switched
+    }
+}
+puts "eco: $switched new pins moved to a nearer copy of their signal, $shared of them to one within 10 um of the nearest that more new pins take"
 
 # Clock and scan enable from the nearest ungated core_clk flop of 1.0, at
-# most two new flops on any leaf net. Leaves that clock a port register or a
+# most four new flops on any leaf net (runs eco-1 and eco-2 took two, on 33
+# leaves; a leaf drives about 20 sinks, and each leaf that gains a flop
+# loses its wires and is routed again). Leaves that clock a port register or a
 # synchronizer are left alone, since their registers have the least hold
 # margin (the port registers' budgets count from the leaf's arrival).
 set port_leaves [dict create]
@@ -249,7 +282,7 @@ foreach inst $new_flops {
         if {[dict exists $port_leaves [$clock getName]]} {
             continue
         }
-        if {[dict exists $leaf_use [$clock getName]] && [dict get $leaf_use [$clock getName]] >= 2} {
+        if {[dict exists $leaf_use [$clock getName]] && [dict get $leaf_use [$clock getName]] >= 4} {
             continue
         }
         lassign [centre $other] ox oy
@@ -385,7 +418,7 @@ puts $file "Cells added by the patch: [llength $added] ([llength $patch_cells] g
 puts $file "Write-mask ties added: [llength $mask_ties]"
 puts $file "Cells removed: [llength $patch_remove]"
 puts $file "Fill removed: $fill_before"
-puts $file "New pins moved to a nearer copy of their signal: $switched"
+puts $file "New pins moved to another copy of their signal: $switched ($shared of them to a copy within 10 um of the nearest that more new pins take)"
 puts $file "Scan: [llength $ordered] flops into chain $chain between $previous and $next"
 puts $file "Clock taps:"
 foreach line $taps {
