@@ -337,7 +337,10 @@ which a header is taken, and edge n ends cycle n - 1.
        Repairing that leaf's slew would change a clock-tree cell, which the
        frozen exceptions do not allow.
      - high
-     - Fixed in the plan. At most two new flops go on any leaf, and leaves
+     - Fixed in the plan. At most two new flops go on any leaf (runs eco-1
+       to eco-3; the scripts after eco-3 allow four, about a fifth of a
+       leaf's sinks, to reroute fewer leaves, and no run has used that yet),
+       and leaves
        that clock a port register (any register reached from a data input
        or reaching an output through logic) or a synchronizer take none
        (124 leaves). The sign-off times the whole block in both modes.
