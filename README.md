@@ -45,7 +45,9 @@ not measure, the same latency at every lane phase, stays open.
 - **CI** (`bash .ci/run`, which runs `make ci`) passed on the release
   commit `b7072fd` from a clean clone with an empty HOME in 38 minutes on
   4 threads, beside the release run of the sign-off command. It now also
-  runs the function checks of release 1.1 on the patched sources.
+  runs the function checks of release 1.1 on the patched sources, and
+  passed again on `95f47ec` from a clean clone with an empty HOME (8
+  threads, about 70 minutes beside another build).
 - **Release 1.1** (overrange counters, `ID` version 2, register-file input
   transitions) is **routed but not signed off**. Run eco-1 (working build,
   scripts of `1726201`) passes 28 sign-off checks, `frozen` included, and
@@ -155,6 +157,8 @@ most new pins take, and let a `core_clk` leaf take four new flops instead
 of two. No run has used these two steps; read from eco-1's database they
 should save about 40 nets (an estimate).
 
+The picture is still run eco-1's: run eco-3's GDS was lost with its
+machine before a picture was drawn, and no later run has made one.
 `make eco-picture` draws it from the ECO's GDS (run eco-1); the red squares
 are the 769 cells that the ECO added.
 
