@@ -139,18 +139,38 @@ foreach {net others} $patch_alternatives {
 }
 # Each copy whose driver lies within 10 um of the nearest is as good for the
 # pin; among those the pin takes the copy that most new pins take on their
-# own, so that fewer 1.0 nets gain pins (and lose their wires)
+# own, so that fewer 1.0 nets gain pins (and lose their wires).
+# A copy driven by a hold cell (HB*) is left out while another copy exists:
+# 1.0's hold repair put it there to delay one short path, it is the weakest
+# driver of the group, and a new load on it pushed its slew past the limit
+# (run eco-4: 361 ps at SS on the output of an HB4xp67 with a scan input and
+# a new load 32 um away, which the placement estimate put under 200 ps).
+set hold_copies_avoided 0
 proc copy_distances {iterm} {
-    global alternatives
+    global alternatives hold_copies_avoided
     lassign [centre [$iterm getInst]] x y
     set result {}
+    set hold_result {}
     foreach name [dict get $alternatives [[$iterm getNet] getName]] {
         set candidate [find_net $name]
         foreach driver [$candidate getITerms] {
             if {[$driver isOutputSignal]} {
                 lassign [centre [$driver getInst]] dx dy
-                lappend result [list $candidate [expr {abs($dx - $x) + abs($dy - $y)}]]
+                set entry [list $candidate [expr {abs($dx - $x) + abs($dy - $y)}]]
+                if {[string match HB* [[[$driver getInst] getMaster] getName]]} {
+                    lappend hold_result $entry
+                } else {
+                    lappend result $entry
+                }
             }
+        }
+    }
+    if {[llength $result] == 0} {
+        set result $hold_result
+    } elseif {[llength $hold_result] > 0} {
+        set nearest_hold [lindex [lsort -integer -index 1 $hold_result] 0 1]
+        if {$nearest_hold < [lindex [lsort -integer -index 1 $result] 0 1]} {
+            incr hold_copies_avoided
         }
     }
     return [lsort -integer -index 1 $result]
@@ -200,6 +220,7 @@ foreach entry $copy_pins {
     }
 }
 puts "eco: $switched new pins moved to a nearer copy of their signal, $shared of them to one within 10 um of the nearest that more new pins take"
+puts "eco: $hold_copies_avoided new pins kept off a nearer copy driven by a hold cell"
 
 # Clock and scan enable from the nearest ungated core_clk flop of 1.0, at
 # most four new flops on any leaf net (runs eco-1 and eco-2 took two, on 33
@@ -419,6 +440,7 @@ puts $file "Write-mask ties added: [llength $mask_ties]"
 puts $file "Cells removed: [llength $patch_remove]"
 puts $file "Fill removed: $fill_before"
 puts $file "New pins moved to another copy of their signal: $switched ($shared of them to a copy within 10 um of the nearest that more new pins take)"
+puts $file "New pins kept off a nearer copy driven by a hold cell: $hold_copies_avoided"
 puts $file "Scan: [llength $ordered] flops into chain $chain between $previous and $next"
 puts $file "Clock taps:"
 foreach line $taps {
