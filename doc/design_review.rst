@@ -337,10 +337,10 @@ which a header is taken, and edge n ends cycle n - 1.
        Repairing that leaf's slew would change a clock-tree cell, which the
        frozen exceptions do not allow.
      - high
-     - Fixed in the plan. At most two new flops go on any leaf (runs eco-1
-       to eco-3; the scripts after eco-3 allow four, about a fifth of a
-       leaf's sinks, to reroute fewer leaves, and no run has used that yet),
-       and leaves
+     - Fixed in the plan. At most two new flops went on any leaf in runs
+       eco-1 to eco-3; from run eco-4 the scripts allow four, about a fifth
+       of a leaf's sinks, to reroute fewer leaves (19 leaves used instead of
+       33), and leaves
        that clock a port register (any register reached from a data input
        or reaching an output through logic) or a synchronizer take none
        (124 leaves). The sign-off times the whole block in both modes.
@@ -377,7 +377,9 @@ which a header is taken, and edge n ends cycle n - 1.
      - Fixed. After placement each new pin takes the copy of its signal whose
        driver is nearest (253 pins moved in run eco-1); the scripts after run
        eco-3 then take, among copies within 10 um of that one, the copy
-       that most new pins take (no run has used this yet). A net that reaches an output port is taken only where no other
+       that most new pins take (first used in run eco-4), and from run
+       eco-5 never a copy driven by a hold cell while another copy exists
+       (run eco-4 failed slew on one). A net that reaches an output port is taken only where no other
        copy exists. Synchronizer outputs and clock-gate enables were not
        excluded by the script; on run eco-1's placed database (the same
        placement as eco-3) no new pin was on a clock-gate enable net or its

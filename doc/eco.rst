@@ -83,15 +83,22 @@ configuration names exactly those cells as removed.
   copy whose driver is nearest; among the copies whose drivers lie within
   10 um of that nearest one it then takes the copy that the most new inputs
   took on their own, so that fewer 1.0 nets gain pins (a 1.0 net that gains
-  a pin loses its wires and is routed again). Runs eco-1 to eco-3 took the
-  nearest copy only;
+  a pin loses its wires and is routed again). A copy driven by a hold cell
+  (HB*) is left out while the signal has another: 1.0's hold repair put it
+  there to delay one short path, and it is the weakest driver of its group.
+  Runs eco-1 to eco-3 took the nearest copy only; run eco-4 took the shared
+  copy with hold cells allowed, and failed slew at SS on one (an HB4xp67
+  output at 361 ps against 320, with a scan input and a new load 32 um
+  away); run eco-5 left the hold-cell copies out (32 new pins moved off
+  them);
 - replaces each new flop by its scan twin, and stitches the new flops into
   the ``core_clk`` chain link nearest to them, never a link into or out of
   a synchronizer;
 - clocks each new flop from the ``core_clk`` leaf net that clocks its
   nearest ungated 1.0 flop, at most four new flops on any leaf, so the tree
   itself is not rebuilt and no leaf gains more than four of its about 20
-  sinks. Runs eco-1 to eco-3 allowed two per leaf and used 33 leaves; each
+  sinks. Runs eco-1 to eco-3 allowed two per leaf and used 33 leaves
+  (runs eco-4 and eco-5, four per leaf, used 19); each
   leaf that gains a flop is routed again, so fewer leaves mean fewer
   rerouted 1.0 nets, at a small skew cost that the sign-off's timing
   judges;

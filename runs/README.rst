@@ -130,3 +130,23 @@ something are beside this file. Cell area counts the macros, as
      - 0 (router)
      - -
      - eco_1.rst
+   * - eco-4
+     - 59a77e9
+     - release 1.1 from a fresh clone with an empty build/, through 1.0 and the ECO: SIGNOFF FAIL, 27 passed; failed: electrical (slew 361 ps at SS on a hold-cell net that took a new load) and goals (only the pending row of the now met rerouted-net goal, 1,451 against 1,500)
+     - +14.7
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - -
+     - eco_5.rst
+   * - eco-5
+     - 0754e3b
+     - release 1.1, the same clone after the hold-cell fix, ECO stages from placement: SIGNOFF PASS achillea_lin_eco, 29 passed; frozen 7 of 7, 595 cells added, 1,389 nets rerouted; the sign-off of record of release 1.1
+     - +14.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 13,302
+     - eco_5.rst

@@ -360,20 +360,21 @@ Reading eco-1's routed database for where the rest comes from:
   which spread them over more 1.0 nets than needed (up to 30 more changed
   members in a group).
 
-The ECO scripts after eco-3 take two more steps, which no run has used yet:
+The ECO scripts after eco-3 take two more steps, first used in run eco-4:
 among the copies whose drivers lie within 10 um of the nearest, a new pin
 takes the copy that most new pins take on their own, and a ``core_clk``
 leaf takes up to four new flops instead of two. Read from eco-1's database,
 they should save about 40 more nets (about 1,460 to 1,470 by the same
-count); that is an estimate, with a thin margin, until a run gives the
-command's figure.
+count); that was an estimate, and the command's figure on eco-4 was
+1,451.
 
-Not run
--------
+Runs eco-4 and eco-5
+--------------------
 
-A clean-checkout ``make signoff-eco`` from an empty ``build/``: the 1.0
-part alone takes about two hours here and the ECO about one and a half. One
-was started from a fresh clone of ``87348a6`` twice; the first was ended by
-the machine's replacement in 1.0's detailed routing, and the second, started
-with under two hours of working time left, could not reach the ECO in it.
-``make eco-selftests`` as a whole (each bad-input case was run on its own).
+The two steps above were first used in run eco-4, from a fresh clone with
+an empty ``build/`` through 1.0 and the ECO; its sign-off counted 1,451
+rerouted nets and failed slew on one net, and run eco-5 fixed that and
+signed off (1,389 nets). Both are recorded in ``runs/eco_5.rst``. Two
+earlier clean-checkout attempts, from a fresh clone of ``87348a6``, were
+ended by the machine's replacement during 1.0's detailed routing and by
+the end of a working session before the ECO.

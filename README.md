@@ -40,7 +40,8 @@ not measure, the same latency at every lane phase, stays open.
   (29 checks, section below).
 - **Open**: the latency band. A lane whose clock edge falls up to 18.5 ps
   before a core edge at SS (at most 1.9% of phases, 5.6 ps and 0.6% at FF)
-  comes out one core cycle later. Three attempts narrowed it from 144 to
+  comes out one core cycle later; on release 1.1 it reads 18.8 ps at SS
+  and 5.6 ps at FF (run eco-5). Three attempts narrowed it from 144 to
   157 ps to this (`runs/latency_band.rst`).
 - **CI** (`bash .ci/run`, which runs `make ci`) passed on the release
   commit `b7072fd` from a clean clone with an empty HOME in 38 minutes on
@@ -49,18 +50,16 @@ not measure, the same latency at every lane phase, stays open.
   passed again on `95f47ec` from a clean clone with an empty HOME (8
   threads, about 70 minutes beside another build).
 - **Release 1.1** (overrange counters, `ID` version 2, register-file input
-  transitions) is **routed but not signed off**. Run eco-1 (working build,
-  scripts of `1726201`) passes 28 sign-off checks, `frozen` included, and
-  its own checks but the latency band. The ECO's own goal of at most
-  1,500 rerouted nets is missed (1,646), and `signoff/pending` lists it.
-  Run eco-2, from a clean checkout on 1.0's clean-rebuilt stages, gives
-  SIGNOFF OPEN with the same miss (1,644). Run eco-3 (working build)
-  buffered new loads by timing only, 22 buffers instead of 181, and routed
-  clean, but by an own DEF comparison still differs from 1.0 in 1,507 nets;
-  its sign-off did not finish before the machine was replaced. Two more
-  steps against rerouted nets are in the ECO scripts and no run has used
-  them. No run has gone from an empty `build/` through 1.0 and the ECO
-  (section Release 1.1 below, `runs/eco_1.rst`).
+  transitions) is **signed off by the command**: run eco-5, from a fresh
+  clone with an empty `build/` through release 1.0 and the ECO, ended with
+  `SIGNOFF PASS achillea_lin_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`,
+  `frozen` 7 of 7, 1,389 rerouted nets against the goal of 1,500. Its own
+  checks pass but the latency band, as in 1.0. The clone started at
+  `59a77e9` (run eco-4, which failed slew on one net); the fix
+  (`26110ad`) and the pending list without the met goal (`0754e3b`) were
+  pulled into it, and make reran the ECO from placement (section Release
+  1.1 below, `runs/eco_5.rst`). `signoff run --release` on the ECO
+  configuration at `8f100d7` passed (30 checks, exit code 0).
 
 **RTL freeze**: the RTL of commit `da9cd2d` is frozen; every routed run is
 built from it. An RTL change needs a reason from a report, a review or a
@@ -125,81 +124,91 @@ counter of overrange cycles per lane at `0x0014+L` (`OVR_COUNT`), cleared
 with the lane's overrange bit in `STICKY`; `ID` reads 4C494E02; and every
 register-file input within the macro's own `default_max_transition` of
 227 ps. Release 1.0's RTL, bench and flow scripts are unchanged, so
-`make signoff` still rebuilds 1.0 as before.
+`make signoff` still rebuilds 1.0 as before; `make signoff-eco` builds 1.0
+when `build/` is empty, then the ECO, and signs off 1.1.
 
 Release 1.1 is an all-layer ECO: release 1.0 has no spare cells, so the
-769 new cells (494 patch gates, 65 scan flops, 181 load buffers, 24
-write-mask ties, 5 hold cells) are placed into free sites with every 1.0 cell
-locked, and 95 1.0 gates are removed; base layers change under 864 cells.
+595 new cells (494 patch gates, 65 scan flops, 24 write-mask ties, 10 load
+buffers, 2 hold cells) are placed into free sites with every 1.0 cell
+locked, and 95 1.0 gates are removed; base layers change under 690 cells.
 
-Figures in this section are from run eco-1 (`runs/eco_1.rst`) in the working
-build: patch, placement and repair with the scripts of `8b5da1c`, route,
-final stage, GDS, views and sign-off with those of `1726201`, own checks
-with `1eed6ce`. A clean checkout (run eco-2, same scripts) on a `build/` that held only
-1.0's stages from their clean rebuild ran every ECO stage and the sign-off:
-`SIGNOFF OPEN achillea_lin_eco (not signed off): 28 passed; open: goals`
-(nets rerouted 1,644), `frozen` 7 of 7, setup +12.1 ps, hold +6.1 ps. **1.1
-is not signed off**: the rerouted-net goal is missed, and no run has gone
-from an empty `build/` through 1.0 and the ECO.
+**Sign-off of record: run eco-5** (`runs/eco_5.rst`). A fresh clone of
+`59a77e9` with an empty `build/` built release 1.0 (`make global-route`
+at 14 threads, `make final` at 8, as route-4) and the ECO at 12 threads
+(run eco-4). Eco-4's sign-off failed slew at SS on one net, a hold cell's
+output that a new gate had taken as a copy of its signal (361 ps against
+320), and still listed the rerouted-net goal as pending although it was
+met (1,451). The placement now leaves hold-cell copies out (`26110ad`) and
+the row is gone (`0754e3b`); the clone pulled both and
+`make signoff-eco NUM_CORES=12` reran the ECO from placement:
+
+    SIGNOFF PASS achillea_lin_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the locked limits applying and `frozen` 7 of 7. Every own check passed
+on the ECO database but `latency_band`, which `signoff/pending` lists (18.8
+ps at SS, 5.6 ps at FF on 1.1). Its 17 figures are in `runs/signoff.csv`
+(commit `8f100d7`). `antenna` (the kit has no antenna rules), `rebuilt` (no
+rebuilt view is listed), `levels` (no hardened block inside) and `faults`
+(no fault is listed) had nothing to judge, as in 1.0; `record` was N/A in
+the run that wrote the figures.
+
+`signoff run signoff/achillea_lin_eco.toml --release` on eco-5's build
+at `8f100d7` (with its recorded figures) ended with
+
+    SIGNOFF PASS achillea_lin_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and exit code 0; its `record` check compared the 19 recorded figures and
+passed. The commits after `8f100d7` change documents and the wording of the
+latency band's pending row only.
 
 ![Release 1.1 layout with the ECO's cells marked](doc/layout_1_1.png)
 
-Run eco-3 (working build, `runs/eco_1.rst`) kept eco-1's placement and
-changed the load buffers: a 1.0 net gets one only where its setup slack at
-the driver is under 60 ps or a load's slew over 200 ps with the new loads
-connected as placed, which left 22 of the 181. It routed with no router
-violation in five passes; an own comparison of its DEF with 1.0's (not the
-sign-off command's count) gives 1,507 differing nets, still over the goal.
-Its sign-off was not finished: the machine was replaced with its database.
-Since eco-3 the ECO scripts also let a new pin take, among equal copies of
-its signal whose drivers lie within 10 um of the nearest, the copy that the
-most new pins take, and let a `core_clk` leaf take four new flops instead
-of two. No run has used these two steps; read from eco-1's database they
-should save about 40 nets (an estimate).
-
-The picture is still run eco-1's: run eco-3's GDS was lost with its
-machine before a picture was drawn, and no later run has made one.
-`make eco-picture` draws it from the ECO's GDS (run eco-1); the red squares
-are the 769 cells that the ECO added.
-
-In both 1.1 sign-off runs `antenna` (the kit has no antenna rules),
-`rebuilt` (no rebuilt view is listed), `levels` (no hardened block inside)
-and `faults` (no fault is listed) had nothing to judge, as in 1.0; `record`
-was N/A in eco-1 and eco-2, which wrote their figures (`--record`), and
-passed in the `--release` run, which compared them.
+The routed block of run eco-5 (`make eco-picture` on its GDS); the red
+squares are the 595 cells that the ECO added: most lie in one cluster by
+the packet unit (the counters and the register read path), a group lies in
+the correction pipelines where new gates take copies of their signals, and
+the write-mask ties sit by the top-row register files.
 
 | part | where | state |
 |---|---|---|
 | RTL and bench patches | `eco/rtl.patch`, `eco/bench.patch`, applied to a copy by `make eco-source` | done; sign-off bench 19 of 19 runs pass on the patched RTL, coverage 100% lines and branches, mutants 27 of 30 and 20 of 20, no survivor in the new logic |
 | review | `doc/design_review.rst`, Review of release 1.1 | done, 12 findings, each answered in the documents or the plan |
 | functional patch | `eco/cones.py`, `make eco-cones` | 494 gates and 65 flops added, 95 gates removed, 12 read-register bits by OR patch; the patch's synthesized count is 839 cells; `equiv` proves it against the new netlist |
-| placement, scan, clock taps, repair | `eco/eco.tcl`, `eco/regfile_ties.tcl`, `eco/eco_repair.tcl` | no 1.0 cell moved, 65 flops in chain 4 on 33 leaves, 24 write-mask ties, 181 load buffers, 5 hold cells |
-| routing | `eco/eco_route.tcl`, `eco/route_nets.txt` | 1,164 nets routed in the ECO's own database, where every other net keeps its 1.0 wires; zero violations in seven passes, no antenna violation |
-| sign-off | `make signoff-eco` | 28 checks pass, `frozen` 7 of 7; **SIGNOFF FAIL on the goal `nets_rerouted` alone** (1,646 against 1,500), listed since in `signoff/pending`, which makes the same run SIGNOFF OPEN |
+| placement, scan, clock taps, repair | `eco/eco.tcl`, `eco/regfile_ties.tcl`, `eco/eco_repair.tcl` | no 1.0 cell moved, 65 flops in chain 4 on 19 leaves, 24 write-mask ties, 10 load buffers, 2 hold cells |
+| routing | `eco/eco_route.tcl`, `eco/route_nets.txt` | 935 nets routed in the ECO's own database, where every other net keeps its 1.0 wires; zero violations in six passes, no antenna violation |
+| sign-off | `make signoff-eco` | run eco-5: SIGNOFF PASS, 29 checks, `frozen` 7 of 7 |
 | own checks | `make own-checks-eco` | all pass on the 1.1 database, `regfile_slew` and `max_delay` included, but `latency_band`, listed in `signoff/pending` as in 1.0 |
-| `--release` on the ECO configuration | `signoff run signoff/achillea_lin_eco.toml --release` | run eco-1 at `5c23501`: `SIGNOFF FAIL achillea_lin_eco (not signed off): 29 passed; failed: goals`; `record` compared the recorded figures and passed, and the pending row cannot stand under `--release` |
+| own checks' bad inputs | `make eco-selftests` | run as a whole in eco-4's clone: each of the three cases failed as it must |
 
-The ECO's targets, stated before its first detailed route, against run eco-1:
+The ECO's targets, stated before its first detailed route (run eco-1),
+against run eco-5 (the command's `frozen` figures):
 
-| target | bound | eco-1 |
+| target | bound | eco-5 |
 |---|---|---|
 | 1.0 cells moved | 0 | 0 |
-| cells added | at most 1,678 (twice the patch's synthesized count of 839) | 769 |
-| nets rerouted | at most 1,500 | **1,646, missed**: 769 new, 95 removed, 392 1.0 nets whose pins changed and about 390 1.0 nets that the router's repair passes moved |
+| cells added | at most 1,678 (twice the patch's synthesized count of 839) | 595 |
+| nets rerouted | at most 1,500 | 1,389 (eco-1: 1,646, eco-2: 1,644, eco-4: 1,451) |
 
 Before and after (1.0 is route-4's sign-off of record; power, IR drop and
 paths through the register files are estimates, since their model is
 typical only):
 
-| figure | 1.0 | 1.1 (eco-1) |
+| figure | 1.0 | 1.1 (eco-5) |
 |---|---|---|
-| setup at SS (func) | +14.6 ps | +12.3 ps, the same 1.0 path |
-| hold at FF | +5.1 ps | +5.8 ps |
-| worst slew (limit 320 ps) | 303.2 ps | 303.2 ps, the same pin |
-| power | 84.3 mW | 84.5 mW |
+| cells added / removed / resized | - | 595 / 95 / 0 |
+| setup at SS (func) | +14.6 ps | +14.8 ps, the same 1.0 path |
+| hold at FF | +5.1 ps | +5.1 ps, the same port path |
+| worst slew (limit 320 ps) | 303.2 ps at FF | 311.3 ps at SS, a 1.0 net of 102 loads that took four new loads; 303.2 ps at FF |
+| power | 84.3 mW | 84.46 mW |
 | IR drop | 2.13% VDD, 2.33% VSS | 2.13% VDD, 2.33% VSS |
-| counters' worst path | - | +215.0 ps setup at SS, +8.0 ps hold at FF (`scripts/eco_paths.tcl`, no derate) |
+| counters' worst path | - | +217.5 ps setup at SS, +8.0 ps hold at FF (`scripts/eco_paths.tcl`, no derate) |
 | register-file inputs over 227 ps | 320 of 2,304 (up to 369 ps) | none; worst 155.8 ps at both corners (`wmask_in[0]` of `u_ram_l2_f0`) |
+
+Earlier ECO runs (`runs/eco_1.rst`): eco-1 (working build) and eco-2
+(clean checkout on 1.0's clean-rebuilt stages) signed off every check but
+the rerouted-net goal (1,646 and 1,644, with 181 load buffers on every far
+new load); eco-3 buffered by timing only and routed, and lost its database
+with the machine before its sign-off finished.
 
 The register-file input transitions were measured on 1.0's final database
 and on 1.1's with `scripts/regfile_slew.sh` (own check `regfile_slew` for
@@ -213,30 +222,31 @@ The sign-off's `max_delays_ns` figure reads 1.6 while the longest
 constraints hold 0.6 ns and 1.0 ns only, so the figure is their sum, not the
 longest; no constraint carries 1.6. `signoff/pending` lists it with a reason
 that starts with `tool:`, and `scripts/max_delay.py` stands in (longest
-1.0 ns in both modes). Run again with signoff 1.6d in this work, it still
-prints 1.6.
+1.0 ns in both modes on eco-5). With signoff 1.6d, eco-5 still prints 1.6.
 
 ## Open items
 
-- Release 1.1 is not released: no clean-checkout `make signoff-eco` from
-  an empty `build/` has run to its end, and the ECO's goal of at most 1,500
-  rerouted nets is missed (1,646, run eco-1; pending row
-  `achillea_lin_eco:goals:nets_rerouted`; 1,507 by an own count on run
-  eco-3). The ECO scripts at the head of the repository hold two steps
-  that no run has used (copy choice by shared use, four new flops a clock
-  leaf); the figures of this README come from the scripts of the runs
-  named.
+- Release 1.1's sign-off of record (run eco-5) ran in a clone that had
+  built 1.0 and the ECO from an empty `build/` at `59a77e9` and then
+  pulled two commits, after which make reran the ECO from placement; the
+  1.0 stages and the ECO's synthesis and cones were not run again at
+  `0754e3b`. Make's own exit code for eco-5 was not captured (its log
+  ends with the verdict and the own checks' results).
+- The ECO's load-buffer rule and repair judge slew with the placement
+  estimate, which read under 200 ps on eco-4's failing net (361 ps routed).
+  On eco-5 the worst routed slew at SS is 311.3 ps on a 1.0 net that took
+  four new loads, 8.7 ps under the limit. No repair on the routed ECO
+  database with the views' parasitics is written.
 - The sign-off's `max_delays_ns` figure (tool row in `signoff/pending`).
-- Release 1.1 checks not run: `make eco-selftests` as a whole (each of its
-  three bad-input cases was run on its own and failed as it must; the
-  target now builds 1.0's views, which two of them read). Net reuse in the
-  ECO does not exclude synchronizer outputs or clock-gate enables (review
-  finding E3); a query on eco-1's placed database, run once and not part of
-  the flow, found no new pin on a clock-gate enable or a synchronizer's own
-  output, and only two buffered copies of the core reset synchronizer's
-  inverted output (the reset tree) taken for the counters' reset. The route removes the wires of three 1.0
-  nets that the router could not reach in a try (DRT-1231); a rebuild that
-  meets another such pin retries on its own up to three times.
+- Net reuse in the ECO does not exclude synchronizer outputs or clock-gate
+  enables (review finding E3); a query on eco-1's placed database, run
+  once and not part of the flow, found no new pin on a clock-gate enable
+  or a synchronizer's own output, and only two buffered copies of the core
+  reset synchronizer's inverted output (the reset tree) taken for the
+  counters' reset. That query was not run again on eco-5's placement. The
+  route removes the wires of three 1.0 nets that the router could not
+  reach in a try (DRT-1231); a rebuild that meets another such pin retries
+  on its own up to three times.
 
 - The latency band, open and listed in `signoff/pending`: 2.9 to 18.5 ps
   at SS (1.9% of phases at most) and 3.7 to 5.6 ps at FF on route-4,
