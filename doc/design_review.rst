@@ -387,7 +387,10 @@ which a header is taken, and edge n ends cycle n - 1.
        synchronizer-derived nets taken were two buffered copies of the
        inverted output of the core reset synchronizer (the reset tree), which
        the counters' core reset needs. That was a query run once, not a
-       check in the flow.
+       check in the flow. On run eco-5's final database a narrower query,
+       also run once, found none of the 1,365 new input pins on a net
+       driven directly by a synchronizer flop or reaching a clock-gate
+       enable directly; it did not trace buffered copies.
      - sign-off ``slack`` with its port budgets
    * - E4
      - The plan's only step for the 227 ps limit adds tie cells, which helps

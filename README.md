@@ -54,7 +54,8 @@ not measure, the same latency at every lane phase, stays open.
   clone with an empty `build/` through release 1.0 and the ECO, ended with
   `SIGNOFF PASS achillea_lin_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`,
   `frozen` 7 of 7, 1,389 rerouted nets against the goal of 1,500. Its own
-  checks pass but the latency band, as in 1.0. The clone started at
+  checks pass but the latency band, so, as 1.0, it is not signed off as a
+  whole. The clone started at
   `59a77e9` (run eco-4, which failed slew on one net); the fix
   (`26110ad`) and the pending list without the met goal (`0754e3b`) were
   pulled into it, and make reran the ECO from placement (section Release
@@ -243,7 +244,10 @@ that starts with `tool:`, and `scripts/max_delay.py` stands in (longest
   once and not part of the flow, found no new pin on a clock-gate enable
   or a synchronizer's own output, and only two buffered copies of the core
   reset synchronizer's inverted output (the reset tree) taken for the
-  counters' reset. That query was not run again on eco-5's placement. The
+  counters' reset. On eco-5's final database a narrower query, also run
+  once, found none of the 1,365 new input pins on a net driven directly by
+  a synchronizer flop or on a net that reaches a clock-gate enable
+  directly; it did not trace buffered copies. The
   route removes the wires of three 1.0 nets that the router could not
   reach in a try (DRT-1231); a rebuild that meets another such pin retries
   on its own up to three times.
