@@ -48,7 +48,8 @@ not measure, the same latency at every lane phase, stays open.
   4 threads, beside the release run of the sign-off command. It now also
   runs the function checks of release 1.1 on the patched sources, and
   passed again on `95f47ec` from a clean clone with an empty HOME (8
-  threads, about 70 minutes beside another build).
+  threads, about 70 minutes beside another build) and on `d6b81d1`, the
+  release 1.1 record (14 threads, 44 minutes, exit code 0).
 - **Release 1.1** (overrange counters, `ID` version 2, register-file input
   transitions) is **signed off by the command**: run eco-5, from a fresh
   clone with an empty `build/` through release 1.0 and the ECO, ended with
