@@ -254,7 +254,8 @@ that starts with `tool:`, and `scripts/max_delay.py` stands in (longest
   on its own up to three times.
 
 - The latency band, open and listed in `signoff/pending`: 2.9 to 18.5 ps
-  at SS (1.9% of phases at most) and 3.7 to 5.6 ps at FF on route-4,
+  at SS (1.9% of phases at most) and 3.7 to 5.6 ps at FF on route-4, and
+  3.2 to 18.8 ps at SS and 3.5 to 5.6 ps at FF on release 1.1 (run eco-5),
   limited by the 16 ps step of the crossing's clock chain, the decision
   point's move between SS and FF, and the core skew limit; on-chip
   variation moves the decision point over about 80 ps. The phase
