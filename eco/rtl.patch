@@ -1,3 +1,28 @@
+--- a/rtl/coefficient_solver.v
++++ b/rtl/coefficient_solver.v
+@@ -56,8 +56,11 @@
+     wire [3:0] swept   = {4{busy_q}} & (4'b0001 << lane_q);
+     wire       done;
+ 
+-    // A host write cancels the commit, a CLEAR or a freeze abandons the sweep
+-    wire hit  = cancelled_q | host_coef_write[lane_q];
++    // A host write cancels the commit, a CLEAR or a freeze abandons the sweep.
++    // A write counts only until the sweep is abandoned: a sweep with no commit
++    // left has none to cancel. A cancelling write is reported at the sweep's
++    // end even when a CLEAR or a freeze follows it.
++    wire hit  = cancelled_q | (host_coef_write[lane_q] & ~abandoned_q);
+     wire lost = abandoned_q | freeze | host_clear[lane_q];
+ 
+     // The datapath starts a cycle after the grant, from the registered lane
+@@ -126,7 +129,7 @@
+     );
+ 
+     assign commit           = {4{done & ~lost & ~hit}} & swept;
+-    assign commit_cancelled = {4{done & ~lost & hit}} & swept;
++    assign commit_cancelled = {4{done & hit}} & swept;
+     assign lane_reserved    = swept | granted;
+     assign request_pending  = request;
+     assign sweep_busy       = busy_q;
 --- a/rtl/register_file.v
 +++ b/rtl/register_file.v
 @@ -43,7 +43,7 @@
