@@ -188,9 +188,12 @@ A normal start-up is:
    on. Lanes that become steady later are aligned on their own.
 
 A lane can be stopped and restarted alone by taking its clock valid low, or
-by stopping its clock. Its DDC field goes to zero within four cycles and the
-other lanes are untouched. When its clock runs again with clock valid high,
-it is aligned again eight cycles after its pointer runs steadily.
+by stopping its clock. It is dropped within three cycles of clock valid
+falling, or at the latest when its synchronized pointer has stood for three
+cycles, and its DDC field is zero from eight cycles after the drop (samples
+read before the drop still come out). The other lanes are untouched. When
+its clock runs again with clock valid high, it is aligned again eight cycles
+after its pointer runs steadily.
 
 SYSREF and frame delay
 ----------------------
@@ -208,7 +211,9 @@ would give. Equal pointers change nothing. A lane one step away has drifted
 across a core edge since it was aligned: it keeps its running pointer, so the
 stream is unbroken, and sets its ``drift`` bit in ``STICKY``. A lane further
 away is realigned and sets ``slip``. With ``sysref_check_only`` set in
-``CONTROL``, a SYSREF only sets these bits.
+``CONTROL``, a SYSREF only sets these bits. The first SYSREF after a core
+reset still frames the block and aligns the good lanes, and keeps the
+applied frame delays (zero after reset).
 
 The four lane clocks have independent phases, so the four samples of one
 analog instant (one frame) can be captured on both sides of a ``core_clk``

@@ -56,11 +56,13 @@ Lane reset and return
 ~~~~~~~~~~~~~~~~~~~~~
 
 A lane is reset alone by taking its ``lane{k}_clk_valid`` low, or by stopping
-its clock. Its field goes to zero within four cycles (samples read before
-the drop still come out), and the other three fields are untouched. When the
-clock runs again with clock valid high, the lane is aligned again eight
-cycles after its pointer runs steadily, with the same latency as before if
-its phase has not moved.
+its clock. It is dropped within three cycles of clock valid falling, or at
+the latest when its synchronized pointer has stood for three cycles, and its
+field is zero from eight cycles after the drop (samples read before the drop
+still come out). The other three fields are untouched. When the clock runs
+again with clock valid high, the lane is aligned again eight cycles after its
+pointer runs steadily, with the same latency as before if its phase has not
+moved.
 
 Packet streams
 --------------
@@ -88,12 +90,19 @@ that does not exist returns zero.
 
 ``pkt_in_ready`` is low during core reset. Out of reset it is high except
 from the cycle after a read or readback header is taken until the last word
-of its response has been taken, so one request is served at a time and
-responses come in request order. The write data word of a write request is
-taken as soon as it is valid. A response word may be held by
-``pkt_out_ready`` for any time. The statistics readback reads lane L's
-macros two bins ahead of the stream at most, so a stalled response holds off
-lane L's sweep (see below) but never the statistics of other lanes.
+of its response has been taken, and is high again in the cycle after that
+word is taken. One request is thus served at a time, and responses come in
+request order. The write data word of a write request is taken as soon as it
+is valid. A response word may be held by ``pkt_out_ready`` for any time. The
+statistics readback reads lane L's macros two bins ahead of the stream at
+most, so a stalled response holds off lane L's sweep (see below) but never
+the statistics of other lanes.
+
+A read samples its register in the second cycle after its header is taken,
+and the response header is valid in the third. A write to ``CONTROL``,
+``FRAME``, ``SOLVER`` or ``STICKY`` acts in the cycle after its data word is
+taken, and a write to a coefficient or to ``CLEAR`` acts in the second cycle
+after it, which is the write's cycle in `Where requests meet`_.
 
 Registers
 ---------
@@ -102,33 +111,37 @@ Addresses are register numbers (one 32-bit register each). Reset values are
 in hexadecimal. The table gives release 1.0; release 1.1 changes ``ID`` and
 adds ``OVR_COUNT`` (see Release 1.1 below).
 
-=============  ===========  ====  ==========  ===================================================
-address        name         type  reset       fields
-=============  ===========  ====  ==========  ===================================================
-``0x0000``     ``ID``       RO    4C494E01    block identifier and version
-``0x0001``     ``CONTROL``  RW    0000000F    ``[3:0]`` cal_enable per lane,
-                                              ``[4]`` sysref_check_only
-``0x0002``     ``FRAME``    RW    00000000    ``[3:0]`` frame delay per lane, applied at the
-                                              next SYSREF; a read returns the written value
-``0x0003``     ``SOLVER``   RW    00007550    ``[3:0]`` interval (N = 12 + value, at most 8),
-                                              ``[6:4]`` MU_W, ``[10:8]`` MU_G, ``[14:12]`` MU_3
-``0x0004``     ``STATUS``   RO    00000000    ``[3:0]`` lane good, ``[7:4]`` lane aligned,
-                                              ``[8]`` framed, ``[9]`` freeze in force,
-                                              ``[13:10]`` sweep request latched per lane,
-                                              ``[14]`` sweep under way, ``[17:16]`` lane being
-                                              swept, ``[23:20]`` applied frame delay per lane
-``0x0005``     ``STICKY``   W1C   00000000    ``[3:0]`` drift, ``[7:4]`` slip, ``[11:8]`` drop,
-                                              ``[15:12]`` overrange seen, ``[16]`` bad_opcode,
-                                              ``[20:17]`` commit cancelled by a host write
-``0x0006``     ``CLEAR``    WO    -           a write with bit L set clears lane L's statistics
-                                              and restarts its interval without a sweep
-``0x0010+L``   ``INTERVAL`` RO    00000000    ``[15:0]`` lane L's interval number
-``0x0100+32L`` ``W1``       RW    nominal     lane L weight ``W1[k]`` at ``+k`` (k = 0 to 15),
-                                              signed 20 bits, sign-extended on read
-``0x0110+32L`` ``G2``       RW    00004000    lane L second-stage gain, ``[15:0]``
-``0x0111+32L`` ``K3``       RW    00000000    lane L cubic coefficient, signed 16 bits,
-                                              sign-extended on read
-=============  ===========  ====  ==========  ===================================================
+==============  ============  ====  ==========  ===================================================
+address         name          type  reset       fields
+==============  ============  ====  ==========  ===================================================
+``0x0000``      ``ID``        RO    4C494E01    block identifier and version
+``0x0001``      ``CONTROL``   RW    0000000F    ``[3:0]`` cal_enable per lane,
+                                                ``[4]`` sysref_check_only
+``0x0002``      ``FRAME``     RW    00000000    ``[3:0]`` frame delay per lane, applied at the
+                                                next SYSREF; a read returns the written value
+``0x0003``      ``SOLVER``    RW    00007550    ``[3:0]`` interval (N = 12 + value, at most 8),
+                                                ``[6:4]`` MU_W, ``[10:8]`` MU_G, ``[14:12]`` MU_3
+``0x0004``      ``STATUS``    RO    00000000    ``[3:0]`` lane good (kept while aligned),
+                                                ``[7:4]`` lane aligned, ``[8]`` framed,
+                                                ``[9]`` freeze in force, ``[13:10]`` sweep request
+                                                latched per lane, ``[14]`` sweep under way,
+                                                ``[17:16]`` lane being swept, ``[23:20]`` applied
+                                                frame delay per lane
+``0x0005``      ``STICKY``    W1C   00000000    ``[3:0]`` drift, ``[7:4]`` slip, ``[11:8]`` drop,
+                                                ``[15:12]`` overrange seen, ``[16]`` bad_opcode,
+                                                ``[20:17]`` commit cancelled by a host write
+``0x0006``      ``CLEAR``     WO    -           a write with bit L set clears lane L's statistics
+                                                and restarts its interval without a sweep
+``0x0010+L``    ``INTERVAL``  RO    00000000    ``[15:0]`` lane L's interval number
+``0x0100+32L``  ``W1``        RW    nominal     lane L weight ``W1[k]`` at ``+k`` (k = 0 to 15),
+                                                signed 20 bits, sign-extended on read
+``0x0110+32L``  ``G2``        RW    00004000    lane L second-stage gain, ``[15:0]``
+``0x0111+32L``  ``K3``        RW    00000000    lane L cubic coefficient, signed 16 bits,
+                                                sign-extended on read
+==============  ============  ====  ==========  ===================================================
+
+Bits outside a register's fields read as zero, unless the table gives a sign
+extension, and are ignored on write. ``CLEAR`` reads as zero.
 
 Where requests meet
 -------------------
@@ -136,19 +149,26 @@ Where requests meet
 ============================================  ===========================================================
 case                                          outcome
 ============================================  ===========================================================
-host write to a coefficient of lane L and     the host value stands; the commit of the sweep is
-solver commit of lane L in the same cycle,    cancelled, ``STICKY`` commit-cancelled bit L is set, the
-or while lane L is being swept                lane's mask is cleared and its interval restarts
+host write to a coefficient of lane L and     the host value stands and the commit of the sweep is
+solver commit of lane L in the same cycle,    cancelled. At the end of the sweep ``STICKY``
+or while lane L is being swept                commit-cancelled bit L is set, the lane's mask is cleared
+                                              and its interval restarts, as after a commit. A write in
+                                              a sweep that a CLEAR or a freeze has already stopped
+                                              cancels nothing and sets no bit
 host write to a coefficient of lane L while   the sweep of lane M commits normally
 lane M (M not L) is being swept
 host read of a coefficient in the cycle of    the read returns the value before the commit
 a commit
-readback of lane L while lane L is being      the readback waits until the sweep has committed, then
-swept                                         returns the new interval's (empty) statistics
+readback of lane L while lane L is being      the readback waits until the sweep has ended, committed
+swept                                         or not, then returns the new interval's (empty)
+                                              statistics
 sweep request of lane L while lane L's        the sweep waits (its accumulation stays stopped) until
 readback is under way                         the response's last word has been taken; other lanes'
                                               requests are granted meanwhile
 two sweep requests pending                    granted one at a time, lowest lane first
+``SOLVER`` written while a sweep runs         it acts at once. The sweep takes each MU value when it
+                                              next uses it, and a new interval length moves the
+                                              boundaries at once
 SYSREF and a lane becoming good in the same   the lane is aligned with the new frame delay
 cycle
 SYSREF during a freeze                        applied normally; the freeze concerns only statistics
@@ -156,6 +176,10 @@ SYSREF during a freeze                        applied normally; the freeze conce
 freeze during a sweep                         the sweep finishes and does not commit; every request is
                                               dropped, every mask cleared
 freeze and a host CLEAR in the same cycle     both clear; the result is the same
+host CLEAR of lane L while its sweep request  the request is dropped, and a sweep under way finishes
+waits or its sweep runs                       without committing. A CLEAR in the cycle of the lane's
+                                              boundary also keeps the interval that starts there from
+                                              being swept
 host CLEAR of lane L while a sample of lane   the sample's write is cancelled; the bin stays invalid
 L is between its read and its write
 readback of a bin in the cycle in which       cannot happen: readback uses only edges 2 and 3 of the
@@ -177,8 +201,7 @@ address        name           type  reset       fields
                                                 ``STICKY`` bit 12 + L
 =============  =============  ====  ==========  ===============================================
 
-A read samples the counter two cycles after its header is taken, so the
-value read counts the flags up to the cycle after the header's cycle. A
+The value read counts the flags up to the cycle after the header's cycle. A
 write to ``OVR_COUNT`` is ignored.
 
 ==============================================  ======================================================

@@ -302,8 +302,10 @@ next cycle without SYSREF.
   bit is set.
 
 With ``sysref_check_only`` set in ``CONTROL``, SYSREF changes no pointer and
-no frame delay, and only sets the status bits. A lane that becomes good in
-the same cycle as a SYSREF is aligned with the new frame delay.
+no frame delay, and only sets the status bits. The first SYSREF after a core
+reset still frames the block and aligns the good lanes, and keeps the applied
+frame delays (zero after reset). A lane that becomes good in the same cycle
+as a SYSREF is aligned with the new frame delay.
 
 Frame delay
 ~~~~~~~~~~~
@@ -415,24 +417,35 @@ At a boundary of lane L:
 
 * Its accumulation stops.
 * If the interval that ended was complete and clean (the lane was aligned in
-  every slot of it, it was not cleared by the host, and it started at an
-  earlier boundary), and the lane's ``cal_enable`` bit is set, a sweep
-  request for lane L is latched.
+  every core cycle of it, from its boundary to the next, its sweep included,
+  it was not cleared by the host, and it started at an earlier boundary),
+  and the lane's ``cal_enable`` bit is set, a sweep request for lane L is
+  latched.
 * Otherwise the lane's mask is cleared, its interval number advances, and
   accumulation resumes at once.
 
 The first boundary of each lane after a reset or a freeze therefore only
 starts an interval.
 
+The interval number advances at every boundary that latches no request, at
+every CLEAR of the lane outside its sweep, and at the end of each of its
+sweeps, committed or not, and only once when these meet in one cycle. A lane
+whose request waits or whose sweep runs ignores its boundaries. A freeze by
+itself advances no number.
+
 Sweep
 ~~~~~
 
 Requests are latched per lane and granted one at a time, lowest lane number
 first, from the first read to the commit. A lane whose readback is in
-progress is not granted. Four cycles after the grant (the drain of the last
-read-modify-write), the solver reads the lane's 64 bins, one bin (all four
-fields) in each rotation at the lane's own read edge, and computes the new coefficient set into one set of
-holding registers with one iterative multiplier, one divider and one
+progress is not granted. A request of lane L is granted in the first cycle
+after it is latched, or after the cycle in which a holding readback's last
+word is taken, whose slot is L + 1 modulo 4, and not while the registered
+freeze is high. The slot is 0 in the first cycle after the core reset ends.
+Four cycles after the grant (the drain of the last read-modify-write), the
+solver reads the lane's 64 bins, one bin (all four fields) in each rotation
+at the lane's own read edge, and computes the new coefficient set into one
+set of holding registers with one iterative multiplier, one divider and one
 accumulator. It then commits all of the lane's coefficients in one cycle,
 clears the lane's mask, advances its interval number, and accumulation
 resumes. A waiting lane keeps its accumulation stopped and its bins
@@ -443,8 +456,8 @@ lane thus misses 19.3% of its samples at N = 12.
 
 A host write to any coefficient of lane L cancels the commit of a sweep of
 lane L in progress, including one that commits in the same cycle: the host's
-value stands, the mask is cleared and the interval restarts as after a
-commit.
+value stands, the mask is cleared and the interval restarts at the end of the
+sweep, as after a commit.
 
 Sweep sequence
 ~~~~~~~~~~~~~~
@@ -585,7 +598,10 @@ every latched sweep request is dropped, the interval timer is held at zero and
 a sweep under way finishes without committing. Every open interval is thereby
 discarded, since the blocker's first samples are already in the bins by the
 time the DDC reports it. When the registered freeze falls, the timer restarts
-and so does every lane's interval with its quarter stagger.
+and so does every lane's interval with its quarter stagger. A sweep that a
+freeze stopped and that still runs when the freeze ends starts its lane's
+interval at its own end, so that lane's next boundary only starts an
+interval.
 
 Resets
 ------
