@@ -190,7 +190,10 @@ Release 1.1
 -----------
 
 Release 1.1 reads version 2 in ``ID`` and adds a counter of overrange cycles
-for each lane. Everything else is as in release 1.0.
+for each lane. It also sets ``STICKY`` commit-cancelled bit L when a CLEAR or
+a freeze stops the sweep after the cancelling write, as `Where requests
+meet`_ gives, where release 1.0 loses the bit. Everything else is as in
+release 1.0.
 
 =============  =============  ====  ==========  ===============================================
 address        name           type  reset       fields

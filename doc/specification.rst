@@ -749,8 +749,8 @@ Release 1.1
 Release 1.1 is a functional change to the frozen 1.0 design, made as an ECO
 on its routed database. Release 1.0 keeps its RTL, bench and flow scripts, so
 that ``make signoff`` still rebuilds it exactly. The 1.1 change is a patch to
-the register file and the bench, and the ECO scripts carry it into the layout.
-It adds three things.
+the register file, the solver and the bench, and the ECO scripts carry it
+into the layout. It adds three things and repairs one.
 
 Overrange counters
 ~~~~~~~~~~~~~~~~~~
@@ -823,3 +823,12 @@ to 227 ps at SS and FF on the final database, measured by
 to 64 um of M4. The tie cell has no timing arc, so that slew is the wire's own.
 Release 1.1 gives the eight macros whose tie lies more than 15 um from the
 pins three more tie cells, each holding 16 of the mask pins.
+
+Cancelled commit
+~~~~~~~~~~~~~~~~
+
+A host write that cancels a sweep's commit sets ``STICKY`` commit-cancelled
+bit L at the end of the sweep, even when a CLEAR or a freeze stops the sweep
+after the write. Release 1.0 sets the bit only when the sweep was not also
+stopped, so a host that writes a lane's coefficients and then clears its
+statistics is never told that it cancelled the solver's result.
