@@ -184,7 +184,13 @@
          request_started[item.request] = 1'b1;
          request_taken_edge[item.request] = taken_at;
          response_queue.push_back('{item.request, item.kind, request_address[item.request],
-@@ -1182,6 +1276,9 @@
+@@ -1177,11 +1271,14 @@
+       "workload": watchdog_cycles = 25000;
+       "solver": watchdog_cycles = 70000;
+       "sweeps": watchdog_cycles = 60000;
+-      "freeze": watchdog_cycles = 45000;
++      "freeze": watchdog_cycles = 95000;
+       "statistics": watchdog_cycles = 30000;
        "phase": watchdog_cycles = longint'(draws) * 400 + 4000;
        default: watchdog_cycles = 20000;
      endcase
@@ -194,7 +200,107 @@
    endfunction
  
    // rst_n changes between edges n and n + 1 and leaves the synchronizer at
-@@ -2512,7 +2609,7 @@
+@@ -2467,6 +2564,99 @@
+     expect_equal("STATUS sweep after the first boundary following a freeze", status[14], 0);
+     for (int k = 0; k < 4; k++)
+       verify_coefficients(k, "no commit around freezes");
++
++    cancelled_commits(second);
++  endtask
++
++  // Cancelled commits with a CLEAR or a freeze in the same sweep
++
++  // The sweep of lane k, due at edge b, is hit a thousand cycles after it is
++  // seen under way: by a write to its K3 and, ten cycles later, a CLEAR of
++  // the lane or a one-cycle freeze, or by the two in the other order. After a
++  // freeze, restart gives the edge at which the interval timer runs again.
++  task hit_sweep(int k, longint b, bit write_first, bit freeze, string what, output longint restart);
++    logic [31:0] status;
++    logic [15:0] cubic;
++    longint start, write_edge, stop_edge;
++    int write_id, clear_id;
++
++    wait_edge(b - 48);
++    wait_sweep_of(k);
++    start = core_edges;
++    note(what);
++    write_edge = start + (write_first ? 1000 : 1010);
++    stop_edge = start + (write_first ? 1010 : 1000);
++    cubic = latest_coefficients(k).k3 + 16'h0010;
++
++    // Requests are posted in the order they are to be taken
++    if (write_first)
++      write_id = post_write(k3_address(k), {{16{cubic[15]}}, cubic}, write_edge);
++    if (!freeze)
++      clear_id = post_write(ADDRESS_CLEAR, 32'h0000_0001 << k, stop_edge);
++    if (!write_first)
++      write_id = post_write(k3_address(k), {{16{cubic[15]}}, cubic}, write_edge);
++    if (freeze) begin
++      wait_edge(stop_edge - 1);
++      freeze_level = 1'b1;
++      next_cycle();
++      freeze_level = 1'b0;
++      restart = core_edges + 1;
++    end else begin
++      wait_taken(clear_id);
++      if (request_taken_edge[clear_id] != stop_edge)
++        fail($sformatf("CLEAR taken at edge %0d, planned for %0d", request_taken_edge[clear_id], stop_edge));
++    end
++    wait_taken(write_id);
++    if (request_taken_edge[write_id] != write_edge)
++      fail($sformatf("K3 write taken at edge %0d, planned for %0d", request_taken_edge[write_id], write_edge));
++
++    wait_edge(start + SWEEP_CYCLES - 40);
++    do
++      read_status(status);
++    while (status[14] && core_edges < start + SWEEP_CYCLES + 60);
++    if (status[14])
++      fail($sformatf("sweep of lane %0d still under way %0d cycles after it was seen", k, core_edges - start));
++    verify_coefficients(k, what);
++  endtask
++
++  // A STICKY write without the lane's bit leaves it set, and one with it
++  // clears it.
++  task clear_cancelled(int k, string what);
++    logic [31:0] lane_bit;
++    lane_bit = 32'h0002_0000 << k;
++    host_write(ADDRESS_STICKY, ~lane_bit);
++    check_sticky(32'h001e_0000, lane_bit, {what, ", after a STICKY write without its bit"});
++    host_write(ADDRESS_STICKY, lane_bit);
++    check_sticky(32'h001e_0000, 0, {what, ", after its STICKY bit was written"});
++  endtask
++
++  // From origin the timer runs free, and lanes 1 to 3 are swept at their
++  // second boundaries. Only a write ahead of the CLEAR or freeze finds a
++  // commit left to cancel. The bit set at the end of lane 1's sweep must
++  // hold through the CLEAR and the freeze of the next two sweeps.
++  task cancelled_commits(longint origin);
++    longint restart;
++    string what;
++
++    what = "K3 write then CLEAR during the sweep of lane 1";
++    hit_sweep(1, origin + (longint'(5) << interval_log2()), 1'b1, 1'b0, what, restart);
++    check_sticky(32'h001e_0000, 32'h0004_0000, what);
++
++    what = "CLEAR then K3 write during the sweep of lane 2";
++    hit_sweep(2, origin + (longint'(6) << interval_log2()), 1'b0, 1'b0, what, restart);
++    check_sticky(32'h001a_0000, 0, what);
++    check_sticky(32'h0004_0000, 32'h0004_0000, "commit of lane 1 cancelled, held through a CLEAR of lane 2");
++
++    what = "freeze then K3 write during the sweep of lane 3";
++    hit_sweep(3, origin + (longint'(7) << interval_log2()), 1'b0, 1'b1, what, restart);
++    check_sticky(32'h001a_0000, 0, what);
++    check_sticky(32'h0004_0000, 32'h0004_0000, "commit of lane 1 cancelled, held through a freeze");
++    clear_cancelled(1, "commit of lane 1 cancelled ahead of a CLEAR");
++
++    what = "K3 write then freeze during the sweep of lane 1";
++    hit_sweep(1, restart + (longint'(5) << interval_log2()), 1'b1, 1'b1, what, restart);
++    check_sticky(32'h001e_0000, 32'h0004_0000, what);
++    clear_cancelled(1, "commit of lane 1 cancelled ahead of a freeze");
+   endtask
+ 
+   task test_packet();
+@@ -2512,7 +2702,7 @@
          fail($sformatf("INTERVAL of lane %0d changed to %04h by a write", k, value[15:0]));
      end
  
@@ -203,7 +309,7 @@
      foreach (missing[i]) begin
        void'(post_write(missing[i], 32'(random64()), 0));
        void'(post_read(missing[i], 1'b1, 0, 32'hffff_ffff));
-@@ -2697,6 +2794,318 @@
+@@ -2697,6 +2887,318 @@
      check_status(4'hf, 4'hf);
    endtask
  
@@ -522,7 +628,7 @@
    // Phase run
  
    // Lane edge about the nearest core edge, negative before it
-@@ -3009,7 +3418,11 @@
+@@ -3009,7 +3511,11 @@
        valid_pulse_delay_ps[k] = -1;
        valid_pulse_length_ps[k] = 0;
        order[k] = k;
@@ -534,7 +640,7 @@
      reset_versions();
  
      // The control flops keep their start-up values, which may be anything,
-@@ -3060,6 +3473,8 @@
+@@ -3060,6 +3566,8 @@
        "phase": test_phase();
        default: fail({"unknown test ", test_name});
      endcase
