@@ -122,7 +122,8 @@ First review
      - With ``scan_en`` held at 1 the flow gives no hold repair to gated
        registers.
      - low
-     - The flow SDC leaves ``scan_en`` free; the sign-off modes hold it.
+     - The flow SDC leaves ``scan_en`` free. The sign-off mode ``func``
+       holds it at 0, and ``shift`` leaves it free and times it.
      - signoff timing in mode ``shift``: hold met at every corner in
        route-2
    * - R15
@@ -169,8 +170,9 @@ Second review
      - With ``scan_en`` held at 1 in shift sign-off, registers behind clock
        gates have no clock, so their scan hold checks vanish.
      - medium
-     - In the shift SDC the case value is set on the flops' scan-enable pins
-       and the clock gates' test enables stay free.
+     - The shift SDC sets no case value, so the clock gates' test enables
+       and the flops' scan-enable pins stay free and are timed from
+       ``scan_en``.
      - signoff timing in mode ``shift``: hold met at every corner in
        route-2
    * - S4
