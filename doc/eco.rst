@@ -1,8 +1,9 @@
 Release 1.1 ECO
 ===============
 
-Release 1.1 adds the overrange counters and version 2 of ``ID`` (see the
-specification, section Release 1.1) to the routed release 1.0 by an ECO. We
+Release 1.1 adds the overrange counters and version 2 of ``ID``, and the
+repair of the commit-cancelled bit (see the specification, section Release
+1.1), to the routed release 1.0 by an ECO. We
 keep every 1.0 source and flow script as it is, so ``make signoff`` still
 rebuilds 1.0 exactly, and carry the change into 1.0's final database with
 scripts of their own in ``eco/``. The block has no spare cells, so this is an
@@ -12,9 +13,10 @@ placed again.
 Sources
 -------
 
-The RTL change is ``eco/rtl.patch`` on ``rtl/register_file.v``, and the
-bench's is ``eco/bench.patch``. ``make eco-source`` copies ``rtl/`` and
-``tb/`` to ``build/achillea_lin_eco/source`` and applies both.
+The RTL change is ``eco/rtl.patch`` on ``rtl/register_file.v`` and
+``rtl/coefficient_solver.v``, and the bench's is ``eco/bench.patch``.
+``make eco-source`` copies ``rtl/`` and ``tb/`` to
+``build/achillea_lin_eco/source`` and applies both.
 ``eco/design.json`` names the patched copies, so the sign-off configuration
 of 1.1, ``signoff/achillea_lin_eco.toml``, runs the bench, coverage and
 mutants on the patched RTL. The patched RTL is synthesized with 1.0's
@@ -24,7 +26,11 @@ configuration's ``files.synth``.
 The patch adds 65 registers to the register file: four 16-bit counters and
 the select of the counter addresses. It changes the next state of the low
 bits of the read register (``read_q``), which now also selects a counter,
-and of bits 0 and 1, which carry the new version. No other register, port or
+and of bits 0 and 1, which carry the new version. In the solver it changes
+the next state of the sweep's cancelled flag (``cancelled_q``), which no
+longer takes a host write once a CLEAR or a freeze has stopped the sweep, and
+of the four commit-cancelled bits of ``STICKY``, which a CLEAR or a freeze
+after the cancelling write no longer suppresses. No other register, port or
 macro pin changes.
 
 Moving the change into the database
