@@ -19,6 +19,7 @@ import sys
 from collections import defaultdict
 
 PATTERNS = 4096
+MAX_PATTERNS = 32768
 MASK = (1 << PATTERNS) - 1
 # Nets with fewer ones or zeros than this on the random patterns are never matched
 RARE = PATTERNS // 64
@@ -86,7 +87,7 @@ def compile_function(text):
     body = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", expression)
     body = re.sub(r"\b0\b", "0", body)
     body = re.sub(r"\b1\b", "-1", body)
-    return names, eval(f"lambda v: ({body}) & {MASK}")
+    return names, eval(f"lambda v: ({body}) & MASK")
 
 
 # Verilog
@@ -303,6 +304,7 @@ def sinks(netlist):
 
 
 def main():
+    global PATTERNS, MASK, RARE
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="final netlist of the frozen layout")
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
@@ -315,7 +317,12 @@ def main():
                         help="drop the Nth added gate from the patch; the check must then fail")
     parser.add_argument("--inserted", nargs="*", default=[],
                         help="ports that the layout added or rewired (scan), not compared")
+    parser.add_argument("--patterns", type=int, default=PATTERNS, help="random patterns of the matching")
     arguments = parser.parse_args()
+
+    PATTERNS = arguments.patterns
+    MASK = (1 << PATTERNS) - 1
+    RARE = PATTERNS // 64
 
     netlists = {path: read_netlist(path) for path in (arguments.old, arguments.new)}
     masters = {"OR2x2_ASAP7_75t_R", "AND2x2_ASAP7_75t_R", "NAND2xp5_ASAP7_75t_R", "INVx1_ASAP7_75t_R"}
@@ -531,7 +538,7 @@ def main():
         cone_nets(net, nets)
         nets.discard(net)
         literals = []
-        for term in nets:
+        for term in sorted(nets):
             literals.append(((term, 0),))
             literals.append(((term, 1),))
 
@@ -755,6 +762,14 @@ def main():
         if retry and arguments.selftest is None:
             print(f"cones: the check rejects the OR patches of {retry}; those cones are copied whole")
             os.execv(sys.executable, [sys.executable] + sys.argv + ["--copy"] + retry)
+
+        # A point that no OR patch explains differs only on patterns that the
+        # matching never drew, so a net was matched to an old one that is not
+        # its equal. More patterns tell them apart.
+        if arguments.selftest is None and PATTERNS < MAX_PATTERNS:
+            print(f"cones: the check finds {mismatches[:8]} different on its own patterns; "
+                  f"matching again on {2 * PATTERNS} patterns")
+            os.execv(sys.executable, [sys.executable] + sys.argv + ["--patterns", str(2 * PATTERNS)])
         fail(f"patched netlist differs from the new one at {len(mismatches)} points: {mismatches[:8]}")
 
     touched = set(new_nets)
@@ -810,6 +825,7 @@ def main():
         "old_cells": len(old.instances),
         "new_cells": len(new.instances),
         "patterns": PATTERNS,
+        "copied_whole": arguments.copy,
         "changed_points": len(changed),
         "changed_registers": sorted({name for name, pin, net, key in changed}),
         "or_patched": or_patched,

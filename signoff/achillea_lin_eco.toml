@@ -17,32 +17,36 @@ gds = "$eco/6_final.gds"
 [frozen]
 start = "build/achillea_lin/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The 95 gates of 1.0 that drive nothing once the changed read-register bits
-# take their new logic (the removal list that eco/cones.py writes before the
-# layout is touched), and the 65 new registers, which join the clock tree
+# The 114 gates of 1.0 that drive nothing once the changed read-register,
+# STICKY and solver bits take their new logic (the removal list that
+# eco/cones.py writes before the layout is touched), and the 65 new registers,
+# which join the clock tree
 except = [
     "u_packet.u_registers.count_q*", "u_packet.u_registers.select_count_q*",
-    "_088167_", "_088168_", "_088171_", "_088172_", "_088173_", "_088174_", "_088177_",
-    "_088220_", "_088221_", "_088222_", "_088467_", "_088468_", "_088469_", "_088470_",
-    "_088471_", "_088472_", "_088473_", "_088474_", "_088475_", "_088476_", "_088477_",
-    "_088478_", "_088479_", "_088491_", "_088492_", "_088493_", "_088494_", "_088495_",
-    "_088496_", "_088497_", "_088498_", "_088499_", "_088500_", "_088501_", "_088502_",
-    "_088515_", "_088516_", "_088522_", "_088523_", "_088524_", "_088658_", "_088659_",
-    "_088660_", "_088661_", "_088662_", "_088663_", "_088666_", "_088667_", "_088668_",
-    "_088669_", "_088670_", "_088671_", "_088672_", "_088673_", "_088674_", "_088675_",
-    "_088676_", "_088677_", "_088678_", "_088703_", "_088704_", "_088705_", "_089016_",
-    "_089017_", "_089018_", "_089019_", "_089020_", "_089022_", "_089023_", "_089024_",
-    "_089025_", "_089026_", "_089027_", "_089028_", "_089029_", "_089036_", "_089037_",
-    "_089038_", "_089039_", "_089040_", "_089041_", "_089042_", "_089043_", "_089044_",
-    "_089045_", "_089046_", "_089047_", "_089048_", "_089049_", "_089050_", "_089051_",
-    "_089076_", "_089077_", "_089078_", "place4092"
+    "_087704_", "_087705_", "_087710_", "_087711_", "_087713_", "_087714_", "_087716_",
+    "_087717_", "_088167_", "_088168_", "_088171_", "_088172_", "_088173_", "_088174_",
+    "_088177_", "_088193_", "_088194_", "_088195_", "_088196_", "_088197_", "_088198_",
+    "_088199_", "_088200_", "_088201_", "_088202_", "_088203_", "_088204_", "_088205_",
+    "_088206_", "_088207_", "_088208_", "_088209_", "_088212_", "_088213_", "_088214_",
+    "_088216_", "_088217_", "_088218_", "_088219_", "_088220_", "_088221_", "_088222_",
+    "_088583_", "_088584_", "_088585_", "_088646_", "_088647_", "_088648_", "_088649_",
+    "_088650_", "_088651_", "_088652_", "_088653_", "_088654_", "_088655_", "_088656_",
+    "_088657_", "_088666_", "_088667_", "_088668_", "_088669_", "_088670_", "_088671_",
+    "_088672_", "_088673_", "_088674_", "_088675_", "_088676_", "_088677_", "_088678_",
+    "_088691_", "_088692_", "_088693_", "_088694_", "_088695_", "_088696_", "_088697_",
+    "_088698_", "_088699_", "_088700_", "_088701_", "_088702_", "_088703_", "_088704_",
+    "_088705_", "_088932_", "_088933_", "_088934_", "_088935_", "_088936_", "_088950_",
+    "_088951_", "_089030_", "_089031_", "_089034_", "_089035_", "_089036_", "_089037_",
+    "_089038_", "_089039_", "_089077_", "_089078_", "_115796_", "_115797_", "_115798_",
+    "_115799_", "_115800_", "_115801_", "_115802_", "_115989_", "_115990_", "_115991_",
+    "_115992_", "place5342"
 ]
-reason = "the release 1.1 patch removes the old cones of four read-register bits, which the equivalence check proves dead, and adds the overrange counters and their address select as new registers on existing core_clk leaves"
+reason = "the release 1.1 patch removes the old cones of the changed read-register bits, of the four commit-cancelled STICKY bits and of the solver's cancelled flag, which the equivalence check proves dead, and adds the overrange counters and their address select as new registers on existing core_clk leaves"
 
 # The ECO's own targets: no 1.0 cell moves; cells added within twice the
-# patch's synthesized count (839 cells of the new netlist in the changed
+# patch's synthesized count (763 cells of the new netlist in the changed
 # registers' cones with no equal in 1.0, flops included); nets rerouted, stated
-# before the first detailed route of the ECO: the 982 nets whose pins change,
+# before the first detailed route of the ECO: the 1,084 nets whose pins change,
 # and up to half as many neighbours that the router rips up and routes again
 [[goal]]
 figure = "cells_moved"
@@ -50,11 +54,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1678
+max = 1526
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 1626
 
 # Accumulator macros
 [[macro]]
