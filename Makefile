@@ -389,10 +389,16 @@ signoff-eco: eco-views
 # register-file slew limit of 10 ps and a missing SPEF, a max delay raised past
 # the limit
 .PHONY: eco-selftests
+# The cones case repeats the good run's patterns and whole copies, so that only
+# the dropped gate can fail it.
 eco-selftests: eco-cones views
-	python3 eco/cones.py --old $(BUILD)/6_final.v --new $(ECO_BUILD)/1_synth.v --liberty $(ECO_LIBERTY) \
+	set -f; python3 eco/cones.py --old $(BUILD)/6_final.v --new $(ECO_BUILD)/1_synth.v --liberty $(ECO_LIBERTY) \
 		--inserted "scan_out*" --patch $(ECO_BUILD)/selftest_patch.tcl --report $(ECO_BUILD)/reports/selftest_cones.json \
+		$$(python3 -c "import json, sys; report = json.load(open(sys.argv[1])); \
+			print(' '.join(['--patterns', str(report['patterns'])] + (['--copy'] + report['copied_whole'] if report['copied_whole'] else [])))" \
+			$(ECO_BUILD)/reports/cones.json) \
 		--selftest 0 > $(ECO_BUILD)/logs/cones_selftest.log 2>&1; test $$? -eq 1
+	grep -q "patched netlist differs" $(ECO_BUILD)/logs/cones_selftest.log
 	ODB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/views/achillea_lin_SS.spef SPEF_FF=$(BUILD)/views/achillea_lin_FF.spef \
 		sh scripts/regfile_slew.sh --selftest
 	python3 scripts/max_delay.py signoff/achillea_lin.limits.toml $(BUILD)/views/achillea_lin_func.sdc --selftest
