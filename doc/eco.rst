@@ -40,8 +40,9 @@ No tool computes a functional patch, so ``eco/cones.py`` finds it by
 comparing the new netlist with 1.0's final netlist:
 
 1. Registers, input ports and macro outputs of the two netlists are paired
-   by name. Both netlists are simulated on 4,096 random patterns with every
-   register cut, and each net gets the pattern of values it takes. The
+   by name. Both netlists are simulated on 4,096 random patterns (more
+   where step 6 asks for them) with every register cut, and each net gets
+   the pattern of values it takes. The
    patterns come in eight blocks with densities of ones from 1/64 to 63/64,
    so that one-hot selects and decodes, which even patterns almost never
    set, are exercised too.
@@ -70,7 +71,12 @@ comparing the new netlist with 1.0's final netlist:
 6. The patched netlist is simulated again on patterns of its own, which the
    steps above never saw, and must equal the new netlist at every register,
    macro and port. A point whose OR patch fails this check gets its whole
-   cone copied instead, and the script runs again.
+   cone copied instead, and the script runs again. A point that differs
+   without an OR patch had a net matched to a 1.0 net that equals it only on
+   the patterns drawn, so the script runs again on twice the patterns, up to
+   32,768. The repaired patch needs 16,384: STICKY's commit-cancelled bit of
+   lane 0 changes only where a sweep of lane 0 ends with a host write and a
+   CLEAR or freeze together, which 4,096 and 8,192 patterns never drew.
 
 A match rests on simulation, so the sign-off's equivalence check of the
 final netlist against the new synthesized netlist is what proves the patch.
