@@ -305,7 +305,10 @@ chain  clock          length  output    pins
 
 In shift mode ``scan_en`` is high and every clock runs at 100 MHz.
 ``scan_en`` also drives the test enable of every clock gate, so the gated
-registers shift too, and it must settle within 4.0 ns of a shift edge.
+registers shift too, and it must settle within 4.0 ns of a shift edge. The
+sign-off mode ``shift`` times it to the scan-enable pin of every scan flop
+and every clock gate against that budget, so the ``shift`` models give the
+chip its setup and hold requirement at ``scan_en``.
 Capture runs with ``scan_en`` low at the functional clocks. The chain lengths
 come from the stitching of route-4 and are the same as route-2's. The own
 checks' shift simulation passes on route-4's final database. It shifts

@@ -143,5 +143,4 @@ reason = "buffer words held for at least five core cycles; the read select follo
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pin, synchronized in each of the five domains"
+reason = "asynchronous reset pin, synchronized in each of the five domains; a crossing in both modes, since shift leaves the synchronizers' scan-enable pins free and so times their D pins too"
