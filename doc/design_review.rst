@@ -480,8 +480,9 @@ which a header is taken, and edge n ends cycle n - 1.
        removed gates behind.
      - low
      - Fixed as proposed. ``eco/cones.py`` writes the list before the
-       layout is touched (95 cells), the sign-off configuration names those
-       cells, and the equivalence check proves the result.
+       layout is touched (114 cells with the solver repair), the sign-off
+       configuration names those cells, and the equivalence check proves
+       the result.
      - sign-off ``frozen``, ``equiv`` and ``placement``
    * - E11
      - New cells go to the mean position of the cells they connect to, but

@@ -142,7 +142,7 @@ something are beside this file. Cell area counts the macros, as
      - eco_5.rst
    * - eco-5
      - 0754e3b
-     - release 1.1, the same clone after the hold-cell fix, ECO stages from placement: SIGNOFF PASS achillea_lin_eco, 29 passed; frozen 7 of 7, 595 cells added, 1,389 nets rerouted; the sign-off of record of release 1.1
+     - release 1.1, the same clone after the hold-cell fix, ECO stages from placement: SIGNOFF PASS achillea_lin_eco, 29 passed; frozen 7 of 7, 595 cells added, 1,389 nets rerouted; the sign-off of record of release 1.1 without the solver repair
      - +14.8
      - 0
      - +5.1
@@ -150,3 +150,23 @@ something are beside this file. Cell area counts the macros, as
      - 0
      - 13,302
      - eco_5.rst
+   * - eco-6
+     - 4699a25
+     - release 1.1 with the solver repair: release 1.0 from an empty build, the ECO with the repaired patch; first sign-off FAIL on crossings only (the reset crossing listed for func alone, with the SE pins free in shift), 28 passed
+     - +14.5
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 13,301
+     - eco_6.rst
+   * - eco-6 sign-off
+     - 97df46c
+     - the same build, every stage unchanged, sign-off and own checks again: SIGNOFF PASS achillea_lin_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record; frozen 7 of 7, 618 cells added, 1,487 nets rerouted; the sign-off of record of release 1.1
+     - +14.5
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 13,301
+     - eco_6.rst

@@ -40,28 +40,31 @@ not measure, the same latency at every lane phase, stays open.
   (29 checks, section below).
 - **Open**: the latency band. A lane whose clock edge falls up to 18.5 ps
   before a core edge at SS (at most 1.9% of phases, 5.6 ps and 0.6% at FF)
-  comes out one core cycle later; on release 1.1 it reads 18.8 ps at SS
-  and 5.6 ps at FF (run eco-5). Three attempts narrowed it from 144 to
+  comes out one core cycle later; on release 1.1 it reads 18.5 ps at SS
+  (1.9% of phases) and 5.5 ps at FF (0.5%) (run eco-6). Three attempts
+  narrowed it from 144 to
   157 ps to this (`runs/latency_band.rst`).
 - **CI** (`bash .ci/run`, which runs `make ci`) passed on the release
   commit `b7072fd` from a clean clone with an empty HOME in 38 minutes on
   4 threads, beside the release run of the sign-off command. It now also
   runs the function checks of release 1.1 on the patched sources, and
   passed again on `95f47ec` from a clean clone with an empty HOME (8
-  threads, about 70 minutes beside another build) and on `d6b81d1`, the
-  release 1.1 record (14 threads, 44 minutes, exit code 0).
+  threads, about 70 minutes beside another build), on `d6b81d1` (14
+  threads, 44 minutes, exit code 0), and on `d58835d`, with the repaired
+  release 1.1 patch and bench (3 threads beside the ECO's detailed route,
+  about 30 minutes, exit code 0).
 - **Release 1.1** (overrange counters, `ID` version 2, register-file input
-  transitions) is **signed off by the command**: run eco-5, from a fresh
-  clone with an empty `build/` through release 1.0 and the ECO, ended with
+  transitions, and the repair of the `STICKY` commit-cancelled bit) is
+  **signed off by the command**: run eco-6 built release 1.0 from an empty
+  `build/` and the ECO with the repaired patch, and `make signoff-eco` at
+  `97df46c`, which found every stage's inputs unchanged, ended with
   `SIGNOFF PASS achillea_lin_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`,
-  `frozen` 7 of 7, 1,389 rerouted nets against the goal of 1,500. Its own
+  `frozen` 7 of 7, 1,487 rerouted nets against the goal of 1,626. The sign-off
+  mode `shift` now times `scan_en` to every scan flop's SE pin. Its own
   checks pass but the latency band, so, as 1.0, it is not signed off as a
-  whole. The clone started at
-  `59a77e9` (run eco-4, which failed slew on one net); the fix
-  (`26110ad`) and the pending list without the met goal (`0754e3b`) were
-  pulled into it, and make reran the ECO from placement (section Release
-  1.1 below, `runs/eco_5.rst`). `signoff run --release` on the ECO
-  configuration at `8f100d7` passed (30 checks, exit code 0).
+  whole (section Release 1.1 below, `runs/eco_6.rst`). Run eco-5, which
+  signed off 1.1 without the repair at `8f100d7`, is kept in
+  `runs/eco_5.rst`.
 
 **RTL freeze**: the RTL of commit `da9cd2d` is frozen; every routed run is
 built from it. An RTL change needs a reason from a report, a review or a
@@ -123,139 +126,132 @@ passed. The commits after `b7072fd` change documents only.
 Release 1.1 is a functional ECO on release 1.0, as the specification's
 section Release 1.1 and the interface document give it: a saturating 16-bit
 counter of overrange cycles per lane at `0x0014+L` (`OVR_COUNT`), cleared
-with the lane's overrange bit in `STICKY`; `ID` reads 4C494E02; and every
+with the lane's overrange bit in `STICKY`; `ID` reads 4C494E02; every
 register-file input within the macro's own `default_max_transition` of
-227 ps. Release 1.0's RTL, bench and flow scripts are unchanged, so
+227 ps; and a host write that cancels a sweep's commit sets its `STICKY`
+commit-cancelled bit even when a CLEAR or a freeze follows it, which 1.0
+loses. Release 1.0's RTL, bench and flow scripts are unchanged, so
 `make signoff` still rebuilds 1.0 as before; `make signoff-eco` builds 1.0
 when `build/` is empty, then the ECO, and signs off 1.1.
 
 Release 1.1 is an all-layer ECO: release 1.0 has no spare cells, so the
-595 new cells (494 patch gates, 65 scan flops, 24 write-mask ties, 10 load
-buffers, 2 hold cells) are placed into free sites with every 1.0 cell
-locked, and 95 1.0 gates are removed; base layers change under 690 cells.
+618 new cells (507 patch gates, 65 scan flops, 24 write-mask ties, 15 load
+buffers, 7 hold cells) are placed into free sites with every 1.0 cell
+locked, and 114 1.0 gates are removed.
 
-**Sign-off of record: run eco-5** (`runs/eco_5.rst`). A fresh clone of
-`59a77e9` with an empty `build/` built release 1.0 (`make global-route`
-at 14 threads, `make final` at 8, as route-4) and the ECO at 12 threads
-(run eco-4). Eco-4's sign-off failed slew at SS on one net, a hold cell's
-output that a new gate had taken as a copy of its signal (361 ps against
-320), and still listed the rerouted-net goal as pending although it was
-met (1,451). The placement now leaves hold-cell copies out (`26110ad`) and
-the row is gone (`0754e3b`); the clone pulled both and
-`make signoff-eco NUM_CORES=12` reran the ECO from placement:
+**Sign-off of record: run eco-6** (`runs/eco_6.rst`). Release 1.0 was
+built from an empty `build/` (`make global-route` at 14 threads, `make
+final` at 8, as route-4; setup +14.6 ps after its timing repair, as
+route-4) and the ECO with `make signoff-eco NUM_CORES=12`. Its first
+sign-off failed one check, `crossings`: with the SE pins free in mode
+`shift`, the reset synchronizers' D pins are timed in `shift` too, and the
+reset crossing was listed for `func` only. The entry now applies in both
+modes (`97df46c`), and `make signoff-eco NUM_CORES=12` at `97df46c` found
+every stage unchanged and ran the sign-off and the own checks again:
 
     SIGNOFF PASS achillea_lin_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 with the locked limits applying and `frozen` 7 of 7. Every own check passed
-on the ECO database but `latency_band`, which `signoff/pending` lists (18.8
-ps at SS, 5.6 ps at FF on 1.1). Its 17 figures are in `runs/signoff.csv`
-(commit `8f100d7`). `antenna` (the kit has no antenna rules), `rebuilt` (no
-rebuilt view is listed), `levels` (no hardened block inside) and `faults`
-(no fault is listed) had nothing to judge, as in 1.0; `record` was N/A in
-the run that wrote the figures.
-
-`signoff run signoff/achillea_lin_eco.toml --release` on eco-5's build
-at `8f100d7` (with its recorded figures) ended with
-
-    SIGNOFF PASS achillea_lin_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-
-and exit code 0; its `record` check compared the 19 recorded figures and
-passed. The commits after `8f100d7` change documents and the wording of the
-latency band's pending row only.
+on the ECO database but `latency_band`, which `signoff/pending` lists
+(18.5 ps at SS, 1.9% of phases, and 5.5 ps at FF, 0.5%). Its 17 figures are in `runs/signoff.csv`. `antenna` (the kit has
+no antenna rules), `rebuilt` (no rebuilt view is listed), `levels` (no
+hardened block inside) and `faults` (no fault is listed) had nothing to
+judge, as in 1.0; `record` was N/A in the run that wrote the figures. No
+`--release` run was made on eco-6.
 
 ![Release 1.1 layout with the ECO's cells marked](doc/layout_1_1.png)
 
-The routed block of run eco-5 (`make eco-picture` on its GDS); the red
-squares are the 595 cells that the ECO added: most lie in one cluster by
+The routed block of run eco-6 (`make eco-picture` on its GDS); the red
+squares are the 618 cells that the ECO added: most lie in one cluster by
 the packet unit (the counters and the register read path), a group lies in
 the correction pipelines where new gates take copies of their signals, and
 the write-mask ties sit by the top-row register files.
 
 | part | where | state |
 |---|---|---|
-| RTL and bench patches | `eco/rtl.patch`, `eco/bench.patch`, applied to a copy by `make eco-source` | done; sign-off bench 19 of 19 runs pass on the patched RTL, coverage 100% lines and branches, mutants 27 of 30 and 20 of 20, no survivor in the new logic |
+| RTL and bench patches | `eco/rtl.patch`, `eco/bench.patch`, applied to a copy by `make eco-source` | done; sign-off bench 19 of 19 runs pass on the patched RTL, coverage 100% lines and branches, mutants 27 of 30 and 20 of 20; the `freeze` run checks the commit-cancelled bit through a CLEAR and a freeze, and failed on the patch without the repair |
 | review | `doc/design_review.rst`, Review of release 1.1 | done, 12 findings, each answered in the documents or the plan |
-| functional patch | `eco/cones.py`, `make eco-cones` | 494 gates and 65 flops added, 95 gates removed, 12 read-register bits by OR patch; the patch's synthesized count is 839 cells; `equiv` proves it against the new netlist |
-| placement, scan, clock taps, repair | `eco/eco.tcl`, `eco/regfile_ties.tcl`, `eco/eco_repair.tcl` | no 1.0 cell moved, 65 flops in chain 4 on 19 leaves, 24 write-mask ties, 10 load buffers, 2 hold cells |
-| routing | `eco/eco_route.tcl`, `eco/route_nets.txt` | 935 nets routed in the ECO's own database, where every other net keeps its 1.0 wires; zero violations in six passes, no antenna violation |
-| sign-off | `make signoff-eco` | run eco-5: SIGNOFF PASS, 29 checks, `frozen` 7 of 7 |
+| functional patch | `eco/cones.py`, `make eco-cones` | 507 gates and 65 flops added, 114 gates removed, 11 read-register bits by OR patch, matched on 16,384 patterns; the patch's synthesized count is 763 cells; `equiv` proves it against the new netlist |
+| placement, scan, clock taps, repair | `eco/eco.tcl`, `eco/regfile_ties.tcl`, `eco/eco_repair.tcl` | no 1.0 cell moved, 65 flops in chain 4, 24 write-mask ties, 15 load buffers, 7 hold cells |
+| routing | `eco/eco_route.tcl`, `eco/route_nets.txt` | 1,045 nets routed in the ECO's own database, where every other net keeps its 1.0 wires; zero violations in six passes |
+| sign-off | `make signoff-eco` | run eco-6: SIGNOFF PASS, `frozen` 7 of 7 |
 | own checks | `make own-checks-eco` | all pass on the 1.1 database, `regfile_slew` and `max_delay` included, but `latency_band`, listed in `signoff/pending` as in 1.0 |
-| own checks' bad inputs | `make eco-selftests` | run as a whole in eco-4's clone: each of the three cases failed as it must |
+| own checks' bad inputs | `make eco-selftests` | not run as a whole on eco-6; its cone case, run on eco-6's build, failed as it must (the dropped gate's register) |
 
-The ECO's targets, stated before its first detailed route (run eco-1),
-against run eco-5 (the command's `frozen` figures):
+The ECO's targets, stated in the sign-off configuration before eco-6's
+detailed route, against the command's `frozen` figures:
 
-| target | bound | eco-5 |
+| target | bound | eco-6 |
 |---|---|---|
 | 1.0 cells moved | 0 | 0 |
-| cells added | at most 1,678 (twice the patch's synthesized count of 839) | 595 |
-| nets rerouted | at most 1,500 | 1,389 (eco-1: 1,646, eco-2: 1,644, eco-4: 1,451) |
+| cells added | at most 1,526 (twice the patch's synthesized count of 763) | 618 |
+| nets rerouted | at most 1,626 (the 1,084 nets whose pins change and half as many neighbours) | 1,487 |
 
 Before and after (1.0 is route-4's sign-off of record; power, IR drop and
 paths through the register files are estimates, since their model is
 typical only):
 
-| figure | 1.0 | 1.1 (eco-5) |
+| figure | 1.0 | 1.1 (eco-6) |
 |---|---|---|
-| cells added / removed / resized | - | 595 / 95 / 0 |
-| setup at SS (func) | +14.6 ps | +14.8 ps, the same 1.0 path |
-| hold at FF | +5.1 ps | +5.1 ps, the same port path |
-| worst slew (limit 320 ps) | 303.2 ps at FF | 311.3 ps at SS, a 1.0 net of 102 loads that took four new loads; 303.2 ps at FF |
+| cells added / removed / resized | - | 618 / 114 / 0 |
+| setup at SS (func) | +14.6 ps | +14.5 ps, the same 1.0 path |
+| hold at FF | +5.1 ps | +4.5 ps, the same port path (`pkt_in_data[13]`) |
+| `scan_en` to the SE pins (shift) | not timed | timed: setup +4,895.8 ps at SS (sign-off report), hold +46.6 ps at FF (own query, views' SPEF) |
+| worst slew (limit 320 ps) | 303.2 ps at FF | 296.5 ps at SS, 303.2 ps at FF (route-4's pin) |
 | power | 84.3 mW | 84.46 mW |
 | IR drop | 2.13% VDD, 2.33% VSS | 2.13% VDD, 2.33% VSS |
-| counters' worst path | - | +217.5 ps setup at SS, +8.0 ps hold at FF (`scripts/eco_paths.tcl`, no derate) |
 | register-file inputs over 227 ps | 320 of 2,304 (up to 369 ps) | none; worst 155.8 ps at both corners (`wmask_in[0]` of `u_ram_l2_f0`) |
 
-Earlier ECO runs (`runs/eco_1.rst`): eco-1 (working build) and eco-2
-(clean checkout on 1.0's clean-rebuilt stages) signed off every check but
-the rerouted-net goal (1,646 and 1,644, with 181 load buffers on every far
-new load); eco-3 buffered by timing only and routed, and lost its database
-with the machine before its sign-off finished.
-
-The register-file input transitions were measured on 1.0's final database
-and on 1.1's with `scripts/regfile_slew.sh` (own check `regfile_slew` for
-1.1): on 1.0, 320 of 2,304 pins at each corner are over 227 ps, all of them
-write masks of five top-row register files held by one tie cell over 20 to
-41 um of wire. 1.1 gives the eight macros whose tie lay more than 15 um
-away three more tie cells.
+The register-file input transitions are measured with
+`scripts/regfile_slew.sh` (own check `regfile_slew` for 1.1): on 1.0, 320
+of 2,304 pins at each corner are over 227 ps, all of them write masks of
+five top-row register files held by one tie cell over 20 to 41 um of wire.
+1.1 gives the eight macros whose tie lay more than 15 um away three more
+tie cells.
 
 The sign-off's `max_delays_ns` figure reads 1.6 while the longest
 `set_max_delay` in both sign-off modes is 1.0 ns. The command's own parsed
 constraints hold 0.6 ns and 1.0 ns only, so the figure is their sum, not the
 longest; no constraint carries 1.6. `signoff/pending` lists it with a reason
 that starts with `tool:`, and `scripts/max_delay.py` stands in (longest
-1.0 ns in both modes on eco-5). With signoff 1.6d, eco-5 still prints 1.6.
+1.0 ns in both modes). With signoff 1.6d, eco-6 still prints 1.6.
 
 ## Open items
 
-- Release 1.1's sign-off of record (run eco-5) ran in a clone that had
-  built 1.0 and the ECO from an empty `build/` at `59a77e9` and then
-  pulled two commits, after which make reran the ECO from placement; the
-  1.0 stages and the ECO's synthesis and cones were not run again at
-  `0754e3b`. Make's own exit code for eco-5 was not captured (its log
-  ends with the verdict and the own checks' results).
+- Release 1.1's sign-off of record (run eco-6) ran its stages as commits
+  landed in one working tree: release 1.0 and the ECO's synthesis at
+  `2368ca5` and `65d323e`, the cones and placement onward at `4699a25`;
+  the closing `make signoff-eco` at `97df46c` found every stage's inputs
+  unchanged (stage stamps are content hashes). It was not one make from an
+  empty `build/` at one commit, and no `--release` run was made on it.
+- Release 1.0's sign-off (route-4, `b7072fd`) ran with the earlier `shift`
+  constraints, which held the SE pins at 1 and so timed no path from
+  `scan_en` to them; 1.0 was not signed off again with the present ones
+  (only its `crossings` check passed on the rebuilt database).
 - The ECO's load-buffer rule and repair judge slew with the placement
-  estimate, which read under 200 ps on eco-4's failing net (361 ps routed).
-  On eco-5 the worst routed slew at SS is 311.3 ps on a 1.0 net that took
-  four new loads, 8.7 ps under the limit. No repair on the routed ECO
-  database with the views' parasitics is written.
+  estimate. On eco-6 the worst routed slew is 296.5 ps at SS and 303.2 ps
+  at FF (route-4's pin). No repair on the routed ECO database with the
+  views' parasitics is written.
+- The bench does not test a host write in the same cycle as a CLEAR or a
+  freeze of the swept lane; the RTL counts such a write as cancelling.
 - The sign-off's `max_delays_ns` figure (tool row in `signoff/pending`).
 - Net reuse in the ECO does not exclude synchronizer outputs or clock-gate
   enables (review finding E3); a query on eco-1's placed database, run
   once and not part of the flow, found no new pin on a clock-gate enable
   or a synchronizer's own output, and only two buffered copies of the core
   reset synchronizer's inverted output (the reset tree) taken for the
-  counters' reset. On eco-5's final database a narrower query, also run
-  once, found none of the 1,365 new input pins on a net driven directly by
-  a synchronizer flop or on a net that reaches a clock-gate enable
-  directly; it did not trace buffered copies. The
+  counters' reset. On eco-5's final database (release 1.1 without the
+  repair) a narrower query, also run once, found none of the 1,365 new
+  input pins on a net driven directly by a synchronizer flop or on a net
+  that reaches a clock-gate enable directly; it did not trace buffered
+  copies, and it was not run on eco-6. The
   route removes the wires of three 1.0 nets that the router could not
   reach in a try (DRT-1231); a rebuild that meets another such pin retries
   on its own up to three times.
 
 - The latency band, open and listed in `signoff/pending`: 2.9 to 18.5 ps
   at SS (1.9% of phases at most) and 3.7 to 5.6 ps at FF on route-4, and
-  3.2 to 18.8 ps at SS and 3.5 to 5.6 ps at FF on release 1.1 (run eco-5),
+  3.0 to 18.5 ps at SS and 3.6 to 5.5 ps at FF on release 1.1 (run eco-6),
   limited by the 16 ps step of the crossing's clock chain, the decision
   point's move between SS and FF, and the core skew limit; on-chip
   variation moves the decision point over about 80 ps. The phase
