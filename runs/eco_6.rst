@@ -188,7 +188,9 @@ wire length                       496,874 um               505,776 um
 
 Not run or not kept: ``make eco-selftests`` as a whole (its cone case ran
 on this build and failed as it must, at ``count_q[0]``, the dropped gate's
-register); a ``--release`` run on ECO-6; the E3 query on ECO-6; 1.0's full
+register); a finished ``--release`` run on ECO-6 (one started at
+``152b2ff`` with ``-j 4`` beside CI had passed 26 checks, none failed, when
+it was stopped for time); the E3 query on ECO-6; 1.0's full
 sign-off with the present ``shift`` constraints.
 
 Bench and test

@@ -52,7 +52,8 @@ not measure, the same latency at every lane phase, stays open.
   threads, about 70 minutes beside another build), on `d6b81d1` (14
   threads, 44 minutes, exit code 0), and on `d58835d`, with the repaired
   release 1.1 patch and bench (3 threads beside the ECO's detailed route,
-  about 30 minutes, exit code 0).
+  about 30 minutes, exit code 0), and on `152b2ff`, the eco-6 record (14
+  threads beside a sign-off run, 38 minutes, exit code 0).
 - **Release 1.1** (overrange counters, `ID` version 2, register-file input
   transitions, and the repair of the `STICKY` commit-cancelled bit) is
   **signed off by the command**: run eco-6 built release 1.0 from an empty
@@ -156,8 +157,11 @@ on the ECO database but `latency_band`, which `signoff/pending` lists
 (18.5 ps at SS, 1.9% of phases, and 5.5 ps at FF, 0.5%). Its 17 figures are in `runs/signoff.csv`. `antenna` (the kit has
 no antenna rules), `rebuilt` (no rebuilt view is listed), `levels` (no
 hardened block inside) and `faults` (no fault is listed) had nothing to
-judge, as in 1.0; `record` was N/A in the run that wrote the figures. No
-`--release` run was made on eco-6.
+judge, as in 1.0; `record` was N/A in the run that wrote the figures. A
+`--release` run on eco-6's build at `152b2ff` passed 26 checks, with none
+failed, and was stopped unfinished for time (mutants, drc, goals and
+`record` had not reported); release 1.1 has no finished release run with
+the repair.
 
 ![Release 1.1 layout with the ECO's cells marked](doc/layout_1_1.png)
 
@@ -223,7 +227,8 @@ that starts with `tool:`, and `scripts/max_delay.py` stands in (longest
   `2368ca5` and `65d323e`, the cones and placement onward at `4699a25`;
   the closing `make signoff-eco` at `97df46c` found every stage's inputs
   unchanged (stage stamps are content hashes). It was not one make from an
-  empty `build/` at one commit, and no `--release` run was made on it.
+  empty `build/` at one commit, and its `--release` run was stopped
+  unfinished (26 checks passed, none failed).
 - Release 1.0's sign-off (route-4, `b7072fd`) ran with the earlier `shift`
   constraints, which held the SE pins at 1 and so timed no path from
   `scan_en` to them; 1.0 was not signed off again with the present ones
